@@ -34,7 +34,7 @@ covers it. Where the covering test has not run yet, the row says so.
      - The pipeline never drained at a frame end, so the last samples of a sequence waited for
        the next frame, and took its parameters.
      - high
-     - Three flush beams and a drain of 39 steps follow each frame; a set applies only after the
+     - Three flush beams and a drain of 35 steps follow each frame; a set applies only after the
        drain.
      - bench runs ``idle`` (one frame, then idle input) and ``frames`` (back-to-back frames with
        different sets)

@@ -205,7 +205,7 @@ An idle stage 0 drops every transferred sample until one with ``s_axis_tuser`` h
 becomes sample (0, 0) of a frame. The frame then takes exactly H·W samples, counted with the
 geometry of the applied set. ``s_axis_tlast`` is not used, and ``s_axis_tuser`` high inside a
 frame is ignored: the counters, not the sideband, decide the position. After the last sample of a
-frame the input is not ready for 3·W + 39 cycles plus a few idle cycles (the flush and drain),
+frame the input is not ready for 3·W + 35 cycles plus a few idle cycles (the flush and drain),
 then a new frame may start, again only with ``s_axis_tuser``.
 
 Output stream

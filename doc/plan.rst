@@ -110,7 +110,7 @@ step per window.
    * - products and smoothing
      - 4
    * - eigen-decomposition, speckle statistic in parallel
-     - 18
+     - 14
    * - diffusion tensor
      - 3
    * - stencil and final adder
@@ -120,11 +120,11 @@ step per window.
    * - output register
      - 1
    * - total
-     - 39
+     - 35
 
 The requirements allow three lines plus 48 cycles per stage, which is all that the frame buffer
-reserves. A sample at beam y leaves a stage 3·W + 39 steps after the sample at beam y+3 and the
-same x entered, so the stage spends 39 of its 48 cycles and keeps 9 in reserve. The constants
+reserves. A sample at beam y leaves a stage 3·W + 35 steps after the sample at beam y+3 and the
+same x entered, so the stage spends 35 of its 48 cycles and keeps 13 in reserve. The constants
 stand in ``osrad_pkg``.
 
 Arithmetic
@@ -199,8 +199,8 @@ With A = J11 - J22, B = 2·J12 and S = J11 + J22:
 
 1. If S = 0, the coherence κ and both direction terms are zero.
 2. Otherwise, with k = msb(S), A, B and S are shifted right by k-11 (arithmetically for A and B),
-   or left by 11-k when k < 11, to give An, Bn and Sn. Sn lies in [2048, 4095] and An, Bn in
-   [-4096, 4095].
+   or left by 11-k when k < 11, to give An, Bn and Sn. Sn lies in [2048, 4095], and because
+   J12² ≤ J11·J22 for any sum of gradient products, An and Bn lie in [-4096, 4095].
 3. R2 = An² + Bn² and r = floor(sqrt(R2)).
 4. κ = min(1023, floor(1024·r/Sn)), the coherence (λ1 - λ2)/(λ1 + λ2) in 0.10 fixed point.
 5. If r = 0, cosq = sinq = 0. Otherwise cosq = sign(An)·min(511, floor(512·|An|/r)) and
@@ -218,11 +218,12 @@ The coherence constant Cc (8 bits) is a gain of Cc/64. The along-edge rate rises
 
 With sum = c1 + c2 and diff = c1 - c2, the tensor D = c1·e1·e1ᵀ + c2·e2·e2ᵀ has the entries::
 
-  d11 = clamp(floor((512·sum + diff·cosq) / 1024), 0, 1023)
-  d22 = clamp(floor((512·sum - diff·cosq) / 1024), 0, 1023)
-  d12 = clamp(floor(diff·sinq / 1024), -512, 511)
+  d11 = floor((512·sum + diff·cosq) / 1024)
+  d22 = floor((512·sum - diff·cosq) / 1024)
+  d12 = floor(diff·sinq / 1024)
 
-They are 0.10 fixed point, d12 in two's complement. The tensor memory word is
+They are 0.10 fixed point, d12 in two's complement. Because c1 ≤ c2 and |cosq|, |sinq| ≤ 511,
+d11 and d22 always lie in [0, 1023] and d12 in [-511, 510], so no clamp is needed. The tensor memory word is
 {2'b00, d12, d22, d11}.
 
 Divergence and update
@@ -316,7 +317,7 @@ A stage is idle, running, flushing or draining. An idle stage 0 drops every inpu
 one with TUSER, which starts a frame at (0, 0). While running, the stage counts beams and samples
 from the geometry. Input TLAST is not used, and a TUSER inside a frame is taken as an ordinary
 sample. After the last sample of the frame the stage inserts three flush beams (H, H+1 and H+2)
-of W steps, then drains for 39 steps, taking no input meanwhile. Rows of the flush beams come from
+of W steps, then drains for 35 steps, taking no input meanwhile. Rows of the flush beams come from
 the beam-edge rules, and the drain carries the last samples out also when no frame follows. The
 stage is then idle again.
 
@@ -345,9 +346,9 @@ east port budget leaves 5 ns for that logic.
 Trip time
 ~~~~~~~~~
 
-With the output always ready, a 256 x 512 frame takes 259 beams of 512 steps and a drain of 39
+With the output always ready, a 256 x 512 frame takes 259 beams of 512 steps and a drain of 35
 steps in each stage. Stage 1 flushes while stage 0 fills with the next frame, so the stages stay
-in step and a trip takes 132,647 cycles plus the idle cycles at each frame start. Eight
+in step and a trip takes 132,643 cycles plus the idle cycles at each frame start. Eight
 iterations (four trips) take 5.3 ms at 100 MHz.
 
 Configuration
