@@ -455,6 +455,8 @@ static void units_speckle(const char *dir, int count)
         {16383, 16384, 1, 1106},
         {200, 0, 1, 65504},                  /* c1 clamps */
         {143, 0, 1, 65067},
+        {43945, 0, 1000, 5},                 /* Dv in [2^16, 2^17) */
+        {70000, 0, 1000, 3},
     };
 
     unit_open(dir, "speckle", "J11:34 J22:34 Ic:16 Qv:16 qv:16 c1:10");
@@ -525,6 +527,8 @@ static void units_eigen(const char *dir, int count)
         {0, 0, 8191},
         {2250000, 0, 0},
         {3, -1, 1},
+        {8ll << 30, 0, 9ll << 30},           /* trace over 2^34, J22 > J11 */
+        {8ll << 30, -(8ll << 30), 9ll << 30},
     };
 
     unit_open(dir, "eigen", "J11:34 J12:s35 J22:34 kappa:10 cosq:s10 sinq:s10");
