@@ -1,0 +1,92 @@
+# views
+set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set views_dir $::env(VIEWS_DIR)
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $views_dir/$sram_master.lef
+set sram_lib $views_dir/$sram_master.lib
+set pnr_dir $::env(PNR_DIR)
+set netlist $::env(NETLIST)
+set sdc_file $::env(SDC_FILE)
+set site unithd
+
+# routing
+set signal_layers met1-met4
+set supply_layers {met4 met5}
+
+# floorplan
+set starting_utilization 0.58
+set aspect_ratio 1.5
+set core_margin 10.0
+set macro_edge_gap 10.0
+set end_channel 30.0
+set centre_channel 80.0
+set inner_channel_min 45.0
+set macro_halo_x 5.0
+set macro_halo_y 10.0
+set mouth_depth 40.0
+set channel_density 0.3
+
+# north row: write port controls face south; south row: they face north
+set macro_orient(north) MXR90
+set macro_orient(south) R270
+
+# macro slots of each stage, west to east
+set macro_slots(north) {u_img0 u_grad_b u_tensor_a}
+set macro_slots(south) {u_grad_a u_img1 u_tensor_b}
+
+# a turned macro whose origin lies on this grid has its channel pins on met3 tracks
+set macro_y_pitch 0.68
+set macro_y_offset 0.15
+
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# pins
+set pin_width(met2) 0.28
+set pin_width(met3) 0.30
+set pin_width(met4) 0.30
+set pin_length 1.0
+set pin_pitch 0.92
+set port_fence_depth 120.0
+
+# grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 27.2
+
+# macro supply bars, centres from the turned macro's north and south edges
+set sram_ground_bar 2.23
+set sram_power_bar 5.63
+
+# scan
+set scan_chains 16
+set scan_ring_chain 15
+set scan_row_height 40.0
+
+# place
+set place_density 0.62
+set max_fanout 24
+set spare_cells {
+  sky130_fd_sc_hd__nand2_2 4 sky130_fd_sc_hd__nor2_2 4 sky130_fd_sc_hd__mux2_2 4
+  sky130_fd_sc_hd__xor2_2 2 sky130_fd_sc_hd__a21oi_2 2 sky130_fd_sc_hd__o21ai_2 2
+  sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__buf_4 2
+}
+set spare_sites {
+  window0 {*u_stage0/u_window/*}
+  window1 {*u_stage1/u_window/*}
+  adder0 {*u_stage0/u_update/value*}
+  adder1 {*u_stage1/u_update/value*}
+  registers {u_ring/[bcrst]*}
+}
+set tie_master sky130_fd_sc_hd__conb_1
+
+# views of one stage's database
+proc load_views {} {
+  read_liberty $::slow_lib
+  read_liberty $::sram_lib
+}
