@@ -1,0 +1,224 @@
+source [file dirname [info script]]/../flow/settings.tcl
+
+# Lower bound on routing overflow at each macro channel, by the partition argument of "Comparison of
+# formulations and a heuristic for packing Steiner trees in a graph" (section 3.1, the partition heuristic).
+# The channel's gcells form one part and the rest of the die the other. Every net with terminals in both
+# parts uses at least one cut edge, so g such nets against a cut capacity c leave an excess of at least
+# ceil((g - c) / |E|) on some cut edge.
+
+read_db $::env(CHANNEL_DB)
+load_views
+set block [ord::get_db_block]
+
+# the router's capacities less its blockages: one pass with every signal net held out as special,
+# so that the grid's usage is the blocked part alone
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    $net setSpecial
+  }
+}
+set_routing_layers -signal $signal_layers
+global_route -allow_congestion
+
+set dbu [$block getDbUnitsPerMicron]
+set grid [$block getGCellGrid]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set columns [expr {[llength [$grid getGridX]]}]
+set rows [expr {[llength [$grid getGridY]]}]
+
+set first [string range [lindex [split $signal_layers -] 0] 3 end]
+set last [string range [lindex [split $signal_layers -] 1] 3 end]
+set horizontal {}
+set vertical {}
+for {set n $first} {$n <= $last} {incr n} {
+  set layer [$tech findLayer met$n]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lappend horizontal $layer
+  } else {
+    lappend vertical $layer
+  }
+}
+
+# channels beside the macros of each row; the strip between a row and the core edge belongs to the
+# other part, so that the cut is the channel's two open ends and not the sides of that strip
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set channels {}
+foreach row {south north} {
+  set boxes {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set north [expr {[$box yMin] > ([$core yMin] + [$core yMax]) / 2}]
+    if {($row eq "north") == $north} {
+      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getName]]
+    }
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set y0 [lindex $boxes 0 2]
+  set y1 [lindex $boxes 0 3]
+  set x0 [$die xMin]
+  set west "die edge"
+  set index 0
+  foreach box [concat $boxes [list [list [$die xMax] 0 0 0 "die edge"]]] {
+    regsub {.*(u_stage\d).*(u_\w+)/\w+$} [lindex $box 4] {\1 \2} east
+    lappend channels [list "$row $index" $x0 [lindex $box 0] $y0 $y1 $west $east]
+    set x0 [lindex $box 1]
+    set west $east
+    incr index
+  }
+}
+
+# gcells of each channel: across, every gcell that the channel reaches into, since a gcell that a
+# macro only partly covers still carries the channel's wires; along, those whose centres it holds
+proc gcell_span {low high lines overlap} {
+  set first -1
+  set last -1
+  for {set i 0} {$i < [llength $lines] - 1} {incr i} {
+    set a [lindex $lines $i]
+    set b [lindex $lines $i+1]
+    if {$overlap} {
+      set in [expr {$b > $low && $a < $high}]
+    } else {
+      set in [expr {($a + $b) / 2 >= $low && ($a + $b) / 2 <= $high}]
+    }
+    if {$in} {
+      if {$first < 0} {
+        set first $i
+      }
+      set last $i
+    }
+  }
+  return [list $first $last]
+}
+set lines_x [concat [$grid getGridX] [$die xMax]]
+set lines_y [concat [$grid getGridY] [$die yMax]]
+set spans {}
+foreach channel $channels {
+  lassign $channel name x0 x1 y0 y1
+  lappend spans [concat [gcell_span $x0 $x1 $lines_x 1] [gcell_span $y0 $y1 $lines_y 0]]
+}
+
+# capacity of the cut: edges that leave the channel's gcells, on every signal layer
+proc free_tracks {layer i j} {
+  return [expr {max(0, int([$::grid getCapacity $layer $i $j] - [$::grid getUsage $layer $i $j]))}]
+}
+proc edge_capacity {layer i j k l} {
+  return [expr {min([free_tracks $layer $i $j], [free_tracks $layer $k $l])}]
+}
+set capacities {}
+set edge_counts {}
+foreach span $spans {
+  lassign $span i0 i1 j0 j1
+  set capacity 0
+  set edges 0
+  for {set j $j0} {$j <= $j1} {incr j} {
+    foreach {i k} [list [expr {$i0 - 1}] $i0 $i1 [expr {$i1 + 1}]] {
+      if {$i < 0 || $k >= $columns} {
+        continue
+      }
+      foreach layer $horizontal {
+        incr capacity [edge_capacity $layer $i $j $k $j]
+        incr edges
+      }
+    }
+  }
+  for {set i $i0} {$i <= $i1} {incr i} {
+    foreach {j l} [list [expr {$j0 - 1}] $j0 $j1 [expr {$j1 + 1}]] {
+      if {$j < 0 || $l >= $rows} {
+        continue
+      }
+      foreach layer $vertical {
+        incr capacity [edge_capacity $layer $i $j $i $l]
+        incr edges
+      }
+    }
+  }
+  lappend capacities $capacity
+  lappend edge_counts $edges
+}
+
+# terminals: pins of cells and ports where they lie, pins of macros just outside the edge they sit on
+proc terminal_gcell {box inst} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    set outline [$inst getBBox]
+    set step [expr {2 * $::dbu}]
+    set gaps [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
+      [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 {set x [expr {[$outline xMin] - $step}]}
+      1 {set x [expr {[$outline xMax] + $step}]}
+      2 {set y [expr {[$outline yMin] - $step}]}
+      3 {set y [expr {[$outline yMax] + $step}]}
+    }
+  }
+  return [list [$::grid getXIdx $x] [$::grid getYIdx $y]]
+}
+
+set crossing [lrepeat [llength $channels] 0]
+set inside [lrepeat [llength $channels] 0]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set gcells {}
+  foreach iterm [$net getITerms] {
+    lappend gcells [terminal_gcell [$iterm getBBox] [$iterm getInst]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend gcells [terminal_gcell [$bterm getBBox] NULL]
+  }
+  if {[llength $gcells] < 2} {
+    continue
+  }
+  set k 0
+  foreach span $spans {
+    lassign $span i0 i1 j0 j1
+    set in 0
+    set out 0
+    foreach gcell $gcells {
+      lassign $gcell i j
+      if {$i >= $i0 && $i <= $i1 && $j >= $j0 && $j <= $j1} {
+        set in 1
+      } else {
+        set out 1
+      }
+    }
+    if {$in && $out} {
+      lset crossing $k [expr {[lindex $crossing $k] + 1}]
+    } elseif {$in} {
+      lset inside $k [expr {[lindex $inside $k] + 1}]
+    }
+    incr k
+  }
+}
+
+# report
+set report [open $::env(CHANNEL_REPORT) w]
+set header [format "%-9s %-34s %8s %8s %6s %6s %6s %6s %6s" channel between x_um width_um g c edges bound inside]
+puts $report $header
+puts $header
+set failed {}
+foreach channel $channels g $crossing c $capacities edges $edge_counts nets $inside {
+  lassign $channel name x0 x1 y0 y1 west east
+  set bound [expr {max(0, int(ceil(double($g - $c) / $edges)))}]
+  set line [format "%-9s %-34s %8.1f %8.1f %6d %6d %6d %6d %6d" $name "$west | $east" \
+    [expr {$x0 / double($dbu)}] [expr {($x1 - $x0) / double($dbu)}] $g $c $edges $bound $nets]
+  puts $report $line
+  puts $line
+  if {$g > $c} {
+    lappend failed $name
+  }
+}
+close $report
+if {[llength $failed]} {
+  error "channel bound: unavoidable overflow in [join $failed {, }]"
+}
+puts "channel bound: every channel's cut holds its nets"
