@@ -168,9 +168,15 @@ module osrad_update (
     centre_image[2] <= centre_image[1];
   end
 
-  // time step
+  // time step, copied next to its multiplier because the applied set is far away
+  logic [7:0] step;
+
   always_ff @(posedge clk) begin
-    scaled_flux <= flux * $signed({1'b0, time_step});
+    step <= time_step;
+  end
+
+  always_ff @(posedge clk) begin
+    scaled_flux <= flux * $signed({1'b0, step});
     centre_image[3] <= centre_image[2];
   end
 
