@@ -96,3 +96,27 @@ unit-diffusion: unit-vectors
 	$(UNIT_VERILATOR) --top-module osrad_diffusion_tb --Mdir $(UNIT_SIM_DIR)/diffusion $(UNIT_DIFFUSION_FILES)
 	$(UNIT_SIM_DIR)/diffusion/Vosrad_diffusion_tb +along=$(UNIT_VECTORS)/along.hex \
 	  +diffusion=$(UNIT_VECTORS)/diffusion.hex
+
+# ring node, commit and statistics crossings; stream buffers
+UNIT_RING_FILES = rtl/osrad_pkg.sv rtl/osrad_sync.sv rtl/osrad_reset_sync.sv rtl/osrad_config_cdc.sv \
+                  rtl/osrad_stats_cdc.sv rtl/osrad_ring.sv tests/units/osrad_ring_tb.sv
+UNIT_STREAM_FILES = rtl/osrad_reset_sync.sv rtl/osrad_fifo.sv rtl/osrad_axis_in.sv rtl/osrad_axis_out.sv \
+                    tests/units/osrad_stream_tb.sv
+UNIT_RING_VERILATOR = $(UNIT_VERILATOR) --assert --x-assign unique --x-initial unique
+
+.PHONY: unit-ring unit-stream
+
+unit-ring:
+	$(SIM) $(UNIT_RING_FILES) --top osrad_ring_tb +seed=1
+	$(SIM) $(UNIT_RING_FILES) --top osrad_ring_tb -G STAGES=1 +seed=2
+	mkdir -p $(UNIT_SIM_DIR)
+	$(UNIT_RING_VERILATOR) --top-module osrad_ring_tb --Mdir $(UNIT_SIM_DIR)/ring $(UNIT_RING_FILES)
+	$(UNIT_SIM_DIR)/ring/Vosrad_ring_tb +verilator+rand+reset+2 +seed=3
+	$(UNIT_RING_VERILATOR) --top-module osrad_ring_tb -GSTAGES=1 --Mdir $(UNIT_SIM_DIR)/ring-1 $(UNIT_RING_FILES)
+	$(UNIT_SIM_DIR)/ring-1/Vosrad_ring_tb +verilator+rand+reset+2 +seed=4
+
+unit-stream:
+	$(SIM) $(UNIT_STREAM_FILES) --top osrad_stream_tb +seed=1
+	mkdir -p $(UNIT_SIM_DIR)
+	$(UNIT_RING_VERILATOR) --top-module osrad_stream_tb --Mdir $(UNIT_SIM_DIR)/stream $(UNIT_STREAM_FILES)
+	$(UNIT_SIM_DIR)/stream/Vosrad_stream_tb +verilator+rand+reset+2 +seed=2
