@@ -2,7 +2,10 @@ OSRAD interface
 ===============
 
 This page specifies what is seen at the ports and registers of ``osrad``, fully enough to verify
-the block from. The arithmetic and the pipeline are in the block specification.
+the block from. The arithmetic, the pipeline and the floorplan are in the block specification.
+Cycles are cycles of ``clk`` unless they are called ring cycles, which are cycles of
+``ring_clk``. Where a figure depends on whether a synchronizer resolves at once, the figure
+without metastability is given first and the other in parentheses.
 
 Parameters
 ----------
@@ -197,60 +200,82 @@ Input stream
 ------------
 
 The input is AXI4-Stream. A sample is transferred at a rising edge of ``clk`` where
-``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` is low while the pixel
-domain is in reset, and after every pixel reset until a configuration set has been delivered
-(see Configuration). Otherwise it is low only when the skid buffer cannot take two more samples.
+``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` comes from a register.
+It is low while the pixel domain is in reset, and after every pixel reset until the second edge
+after the first delivery of a configuration set (see Configuration). Otherwise it is high when
+the skid buffer can take the sample in the west port registers and one more. With the input
+always valid and the output always ready, the block takes one sample per cycle within a frame.
 
 An idle stage 0 drops every transferred sample until one with ``s_axis_tuser`` high, which
 becomes sample (0, 0) of a frame. The frame then takes exactly H·W samples, counted with the
 geometry of the applied set. ``s_axis_tlast`` is not used, and ``s_axis_tuser`` high inside a
-frame is ignored: the counters, not the sideband, decide the position. After the last sample of a
-frame the input is not ready for 3·W + 35 cycles plus a few idle cycles (the flush and drain),
-then a new frame may start, again only with ``s_axis_tuser``.
+frame is ignored, because the counters and not the sideband decide the position. After the last
+sample of a frame the block takes at most two more samples into its skid buffer and then holds
+``s_axis_tready`` low while stage 0 flushes, drains and starts the next frame, which again begins
+only with ``s_axis_tuser``. Frame starts are therefore at least H·W + 3·W + 38 cycles apart, one
+cycle more when a new set is applied between the frames (132,646 cycles for 256 x 512).
 
 Output stream
 -------------
 
-The output is AXI4-Stream. Each stage's frame leaves as H·W samples in beam order;
-``m_axis_tuser`` marks (0, 0) and ``m_axis_tlast`` marks the last sample of each beam, both taken
-from the geometry. Once ``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata``,
-``m_axis_tlast`` and ``m_axis_tuser`` unchanged, until a rising edge with ``m_axis_tready`` high.
-No sample is lost or repeated, for any pattern of ``m_axis_tready``.
+The output is AXI4-Stream. Each frame leaves as H·W samples in beam order. ``m_axis_tuser``
+marks (0, 0) and ``m_axis_tlast`` marks the last sample of each beam, both taken from the
+geometry. Once ``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata``, ``m_axis_tlast``
+and ``m_axis_tuser`` unchanged, until a rising edge with ``m_axis_tready`` high. No sample is lost
+or repeated, for any pattern of ``m_axis_tready``. A refused sample stops stage 1 once the output
+buffer is full, stage 0 once the FIFO between the stages is full, and the input once the skid
+buffer is full. ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` are 0 during and after a
+pixel reset until the first sample. ``m_axis_tdata`` is not reset and has meaning only while
+``m_axis_tvalid`` is high.
 
-With ``m_axis_tready`` always high and no gap at the input, a sample at beam y and sample x of a
-frame leaves the block a fixed time after the sample at beam y+3 and the same x entered.
+With the input without gaps and ``m_axis_tready`` always high, output sample (y, x) leaves a fixed
+time after input sample (y, x) was transferred.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-   * - latency beyond three beams per stage, two stages
-     - at most 96 cycles in total
-   * - cycles between consecutive frame starts, 256 x 512
-     - at most 133,000
+     - two stages
+     - one stage
+     - limit
+   * - output after input, same (y, x)
+     - 6·W + 78 cycles
+     - 3·W + 39 cycles
+     - three beams and 48 cycles per stage
+   * - the same, first samples of a frame
+     - 6·W + 80 cycles
+     - 3·W + 41 cycles
+     - three beams and 48 cycles per stage
 
 Register ring
 -------------
 
-Requests travel around a ring of nodes on ``ring_clk``. A request is a cycle with
+Requests travel around a ring of nodes on ``ring_clk``. A request is a ring cycle with
 ``ring_in_valid`` high, carrying ``write``, ``done``, ``addr`` and ``data``. The node registers
-every ring input and output. A request is served when ``addr[15:8]`` equals ``RING_NODE`` and
-``done`` is 0: a write stores the data into the register at ``addr[7:0]``, a read replaces the
-data with the register's value, and in both cases ``done`` is set. Every other request passes
-unchanged. A request leaves on ``ring_out_*`` two ``ring_clk`` cycles after it entered.
+every ring input and output. A request sampled at ring edge k is on ``ring_out_*`` after edge
+k+1, so the next node samples it at edge k+2, two ring cycles after this node did. Requests may
+come back to back in every ring cycle.
 
-The ring has no other flow control. ``ring_in_ready`` is low from the assertion of
-``ring_rst_n`` until the node's port registers operate again after its release. A ring master
-must send only while ``ring_in_ready`` is high, and must treat a request outstanding when it
-falls as aborted. A request presented while ``ring_in_ready`` is low is not served and does not
-pass.
+A request is served when ``addr[15:8]`` equals ``RING_NODE`` and ``done`` is 0. A served write
+stores the data into the register at ``addr[7:0]`` and passes the data on unchanged. A served read
+replaces the data with the register's value. Both set ``done``. A write to a read-only register or
+bit, or to an offset without a register, changes nothing but is still served and leaves with
+``done`` set. Every other request passes unchanged. ``ring_out_done`` is 0 whenever
+``ring_out_valid`` is 0, and ``ring_out_write``, ``ring_out_addr`` and ``ring_out_data`` have
+meaning only while ``ring_out_valid`` is high.
+
+The ring has no other flow control. ``ring_in_ready`` falls with the assertion of ``ring_rst_n``
+and rises at the fourth ring edge (fifth) after ``ring_rst_n`` rises. A ring master must send
+only while ``ring_in_ready`` is high, and must treat a request outstanding when it falls as
+aborted. A request sent in the first cycle with ``ring_in_ready`` high is served.
 
 Registers
 ~~~~~~~~~
 
-Offsets are in bytes, and every register is 32 bits wide. Offsets not listed, and bits not listed,
-read as zero, and writes to them have no effect. Writes to read-only registers have no effect.
+Offsets are in bytes, and every register is 32 bits wide. The node decodes all eight offset bits,
+so offsets that are not listed, including offsets that are not a multiple of 4, read as zero and
+ignore writes. Bits outside the listed fields read as zero, and a write stores only the listed
+fields.
 
 .. list-table::
    :header-rows: 1
@@ -258,20 +283,21 @@ read as zero, and writes to them have no effect. Writes to read-only registers h
    * - offset
      - name
      - access
-     - fields (reset value)
+     - fields (value after ring reset)
    * - 0x00
      - CONTROL
      - W
      - bit 0 COMMIT: writing 1 copies the set into the transfer register and starts its delivery.
-       Reads 0. Bit 1 is reserved and reads 0.
+       The register reads 0. Bit 1 is reserved.
    * - 0x04
      - STATUS
      - R, bit 1 W1C
      - bit 0 COMMIT_BUSY: a delivery is in progress. Bit 1 COMMIT_DROPPED: a commit arrived while
-       busy and was dropped (sticky, writing 1 clears it). Bit 2 SET_PENDING: a delivered set has
-       not yet been applied by stage 0. Bit 3 STATS_DROPPED0, bit 4 STATS_DROPPED1: a stage
-       completed statistics while its previous set was still in transfer, and the new one was
-       dropped (sticky until a pixel reset).
+       busy and was dropped (sticky, writing 1 clears it, writing 0 leaves it). Bit 2
+       SET_PENDING: a delivered set has not yet been applied by stage 0. Bit 3 STATS_DROPPED0,
+       bit 4 STATS_DROPPED1: a stage completed statistics while its previous set was still in
+       transfer, and the new set was dropped (sticky until a pixel reset). Bits 2 to 4 come from
+       the pixel domain through synchronizers, so a ring reset clears only bits 0 and 1 for good.
    * - 0x08
      - GEOMETRY
      - RW
@@ -299,61 +325,129 @@ read as zero, and writes to them have no effect. Writes to read-only registers h
    * - 0x28 + 0x20·n
      - STATS_SEQUENCE
      - R
-     - bits 15:0 number of statistics sets received from stage n since the ring reset (0). A read
-       copies this number and the four sum words of stage n into a shadow.
+     - bits 15:0 number of statistics sets received from stage n since the ring reset, wrapping
+       at 16 bits (0). A read copies the four sum words of stage n into a shadow.
    * - 0x2C + 0x20·n
      - STATS_SUM_LOW
      - R
-     - bits 31:0 of the shadow sum
+     - bits 31:0 of the shadow sum (0)
    * - 0x30 + 0x20·n
      - STATS_SUM_HIGH
      - R
-     - bit 0 is bit 32 of the shadow sum
+     - bit 0 is bit 32 of the shadow sum (0)
    * - 0x34 + 0x20·n
      - STATS_SQUARES_LOW
      - R
-     - bits 31:0 of the shadow sum of squares
+     - bits 31:0 of the shadow sum of squares (0)
    * - 0x38 + 0x20·n
      - STATS_SQUARES_HIGH
      - R
-     - bits 16:0 are bits 48:32 of the shadow sum of squares
+     - bits 16:0 are bits 48:32 of the shadow sum of squares (0)
 
-n is 0 or 1. With ``STAGES`` = 1 the registers of stage 1 read as zero. Values outside the
-ranges of the block specification (geometry below 4 x 16, or above 256 x 512) are not checked,
-and the behaviour with them is not specified.
+n is 0 or 1. With ``STAGES`` = 1 the offsets of stage 1 (0x40 to 0x58) read as zero and ignore
+writes, and STATUS bit 4 reads 0. Values outside the ranges of the block specification (geometry
+below 4 x 16 or above 256 x 512) are not checked, and the behaviour with them is not specified.
 
 Configuration
 ~~~~~~~~~~~~~
 
-Writes to the configuration registers change only the ring-side copy. A write of 1 to COMMIT
-copies the whole set into the transfer register and starts a four-phase handshake to the pixel
-domain. While the handshake is busy (COMMIT_BUSY), the transfer register does not change, and a
-further COMMIT is dropped and sets COMMIT_DROPPED. Register writes during the handshake are
-accepted and go into the next commit.
+Writes to the configuration registers change only the ring-side registers. A write of 1 to
+COMMIT, served at ring edge E while COMMIT_BUSY is 0, copies the registers as they stand after
+all earlier requests into the transfer register at E and starts a four-phase handshake to the
+pixel domain.
 
-The pixel domain stores each delivered set. Stage 0 applies the newest delivered set when it is
-idle: after draining a frame, or at once when it is empty after a pixel reset. SET_PENDING is high
-from delivery until that moment. Stage 1 applies the set that stage 0 applied to a frame when that
-frame's first sample reaches it. A commit at any time, including the window between the two
-stages' frame starts, therefore changes the frames that stage 0 starts afterwards and no other.
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - time
+   * - transfer register loaded
+     - ring edge E
+   * - delivered register loaded on the pixel side
+     - third ``clk`` edge after E (fourth)
+   * - SET_PENDING set on the pixel side
+     - one cycle after delivery
+   * - ``s_axis_tready`` may rise, first delivery after a pixel reset
+     - second ``clk`` edge after delivery
+   * - COMMIT_BUSY read as 1
+     - reads served at ring edges E+1 to E+5 (busy lasts at most 8 ring edges)
+   * - COMMIT_BUSY read as 0
+     - reads served from ring edge E+6 (at most E+9)
+   * - a change of SET_PENDING or STATS_DROPPED seen by a STATUS read
+     - second ring edge after the change (third)
+
+While the handshake is busy the transfer register does not change, and a further COMMIT is
+dropped and sets COMMIT_DROPPED. Register writes during the handshake take effect at once, so
+reads and the next commit see them, but they do not change the set in flight.
+
+The pixel domain keeps the newest delivered set. Stage 0 applies it in its first idle cycle after
+draining a frame, or at once when it is empty after a pixel reset, and only then starts the next
+frame. SET_PENDING is high from delivery until that cycle. A set delivered in or after the cycle
+in which an idle stage 0 starts a frame applies to the frame after. Stage 1 applies the set that
+stage 0 applied to a frame when that frame's first sample reaches it. A commit at any time,
+including the window between the two stages' frame starts, therefore changes the frames that
+stage 0 starts afterwards and no other.
 
 Statistics
 ~~~~~~~~~~
 
-When the last sample of the rectangle leaves stage n, the stage copies its sums into a hold
-register, and a four-phase handshake moves them to the ring side, where STATS_SEQUENCE of
-stage n is incremented. If the previous handshake of that stage is still busy, the new sums are
-dropped and STATS_DROPPED is set. Firmware reads STATS_SEQUENCE first, which takes a consistent
-shadow of the whole bank, then the four sum words. A set that arrives between these reads
-changes only the live bank, so the four words always belong to the frame that the sequence number
-names. The speckle scales of both stages for the next trip come from stage 1's sums, which
-describe the block's output.
+When the sums of stage n are complete, one step after the rectangle's last sample reaches its
+output register, the stage copies them into a hold register. For stage 1 with the output ready
+this is one cycle before the east port transfers that sample. A four-phase handshake then moves
+the sums to the ring side. At the third ring edge (fourth) after the hold register loads, the
+bank of stage n is written and STATS_SEQUENCE of stage n is incremented.
 
-For firmware to commit the next scale before the next frame start, the rectangle must end early
-enough in the frame. The last sample of the rectangle leaves stage 1 at about 6·W + 78 cycles after
-the corresponding input sample entered. The handshake, the ring read of five words and the commit
-write and its delivery then take a few microseconds of ring time, so the rectangle should end at
-least eight beams before the last beam of a 512-sample frame.
+The pixel side of each statistics handshake is busy for 19 to 29 cycles, by the phase of the two
+clocks, and up to about 10 cycles more when synchronizers resolve late. A set completed 18 cycles
+or less after the previous one of the same stage is always dropped, and one completed 30 cycles
+(40) or more after it is always taken. A dropped set sets that stage's STATS_DROPPED. A stage
+completes at most one set per frame, and frames are at least 150 cycles apart, so with both
+clocks at their nominal frequency no set is dropped.
+
+Firmware reads STATS_SEQUENCE first and then the four sum words. A STATS_SEQUENCE read served at
+ring edge E returns the count before E and copies the bank as it was before E into the shadow. The
+sum words read the shadow, so all four belong to the set whose number the last STATS_SEQUENCE read
+returned, even when a new set arrives between the reads. A set that arrives at the edge of the
+STATS_SEQUENCE read is not in that read. The next STATS_SEQUENCE read returns it. After a ring
+reset the sum words read zero until a STATS_SEQUENCE read is served after at least one set has
+been received since that reset.
+
+The speckle scales of both stages for the next trip come from stage 1's sums, which describe the
+block's output. For firmware to commit them before stage 0 starts the next frame, the rectangle
+must end early enough. Let p1 = min(y1, H-1)·W + min(x1, W-1) be the position of the
+rectangle's last sample, and let T be the firmware's turnaround in cycles, from the ring edge at
+which STATS_SEQUENCE changes to the ring edge at which its COMMIT is served. T covers seeing the
+new count, reading the four sum words, computing the scale and writing both SPECKLE_SCALE
+registers and COMMIT. Each of these requests takes a round trip of the ring, of which this node
+adds two ring cycles (8 cycles). With the input without gaps and the output ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycles after input sample p1 is transferred
+   * - stage 1's hold register loads
+     - 6·W + 77
+   * - the bank is written (at most 4 ring cycles)
+     - 6·W + 93
+   * - COMMIT served
+     - 6·W + 93 + T
+   * - SET_PENDING set (at most 6 cycles after the serving edge)
+     - 6·W + 99 + T
+   * - stage 0 goes idle and applies a pending set
+     - H·W - 1 - p1 + 3·W + 37
+
+Input gaps only lengthen the window. Output stalls can shorten it by at most 8 cycles, because
+stage 0 runs at most the depth of the FIFO ahead of stage 1. The rectangle must therefore end
+early enough that
+
+   H·W - 1 - p1 ≥ 3·W + 70 + T.
+
+For a rectangle that spans the beam (x1 = W-1) and ends k beams before the last beam, this reads
+k·W ≥ 3·W + 70 + T. With W = 512, k = 4 leaves T ≤ 442 cycles (4.4 us) and k = 8 leaves
+T ≤ 2,490 cycles (24.9 us). With ``STAGES`` = 1 the sums come from stage 0, 3·W + 38 cycles after
+input sample p1, and the condition is H·W - 1 - p1 ≥ 23 + T. A rectangle that ends later still
+gives correct sums, but the new scales then apply one frame later.
 
 Requests that meet
 ------------------
@@ -366,45 +460,130 @@ Requests that meet
    * - COMMIT while COMMIT_BUSY
      - dropped, COMMIT_DROPPED set, the transfer register keeps the earlier set
    * - register write while a delivery is busy
-     - stored in the register, goes into the next commit
-   * - two commits delivered before stage 0 is idle
+     - stored at once and taken by the next commit, the set in flight is unchanged
+   * - two sets delivered before stage 0 is idle
      - the newer set replaces the older one, which is never applied
+   * - a set delivered in the cycle in which stage 0 applies a set
+     - the newer set is applied, and the frame starts one cycle later
+   * - a set delivered in or after the cycle in which an idle stage 0 starts a frame
+     - applied to the frame after
    * - commit between the two stages' frame starts
-     - applies from stage 0's next frame start, and stage 1 follows that frame
-   * - STATS_SEQUENCE read while a new set arrives
-     - the order is free: the shadow holds either the old or the new set, whole
-   * - statistics complete while the previous set is in transfer
-     - the new set is dropped, STATS_DROPPED set
-   * - TUSER inside a frame, TLAST at another sample than W-1
+     - applied from stage 0's next frame start, and stage 1 follows that frame
+   * - STATS_SEQUENCE read at the ring edge at which a new set arrives
+     - the read returns the old count and the old sums, the next STATS_SEQUENCE read the new set
+   * - a new set arrives between a STATS_SEQUENCE read and the sum reads
+     - the sum words keep the set of that STATS_SEQUENCE read
+   * - statistics of one stage complete while its previous set is in transfer
+     - the new set is dropped and that stage's STATS_DROPPED is set
+   * - statistics of both stages arrive at the same ring edge
+     - both are taken, each in its own bank
+   * - ``s_axis_tuser`` inside a frame, ``s_axis_tlast`` at another sample than W-1
      - ignored, the geometry decides
-   * - pixel reset during a delivery
-     - the handshake returns to idle; the set in the transfer register is delivered again or not,
-       the order is free, and the input stays not ready until a set is delivered after the reset
-   * - ring reset during a delivery
-     - the handshake returns to idle; a set already copied on the pixel side stays valid
-   * - pixel reset during a statistics transfer
-     - the handshake returns to idle; the ring side either received the set whole or not at all
+   * - samples while stage 0 is idle, before one with ``s_axis_tuser``
+     - transferred and dropped
+   * - ``m_axis_tready`` low while ``m_axis_tvalid`` is high
+     - the sample and its sidebands are held
+   * - ring request for another node, or with ``done`` set
+     - passes unchanged
    * - ring request in the first cycle after ``ring_in_ready`` rises
      - served or passed as usual
    * - ring request while ``ring_in_ready`` is low
-     - lost (the master must not send it)
+     - lost if sampled during the reset or at the first two ring edges after the pin rises,
+       served if sampled at the third or fourth (the master must not send it)
 
 Resets
 ------
 
-Both resets assert asynchronously and release synchronously, two cycles of their own clock after
-the pin rises. Each must be held low for at least 4 cycles of its own clock.
+Both resets assert asynchronously and are released at the second edge (third) of their own
+clock after the pin rises. Each must be held low for at least 4 cycles of its own clock (40 ns
+for ``rst_n``, 160 ns for ``ring_rst_n``), and both clocks must run. The block specification
+derives these lengths.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - effect
+     - first access after it
    * - ``rst_n`` alone
-     - clears the stages, buffers and pixel side of the crossings; ``s_axis_tready`` and
-       ``m_axis_tvalid`` low; then not ready until a set is delivered
+     - clears the stages, buffers and pixel side of the crossings, including STATS_DROPPED and
+       SET_PENDING. ``s_axis_tready`` and ``m_axis_tvalid`` go low. The ring registers, the
+       delivered set and the statistics banks are unchanged.
+     - the input becomes ready at the second edge after the next delivery, and stage 0 starts at
+       the first sample with ``s_axis_tuser``
    * - ``ring_rst_n`` alone
-     - registers to their reset values, STATS_SEQUENCE to 0; ``ring_out_valid`` and
-       ``ring_in_ready`` low; the stages finish their frames on the set they have
+     - registers to their reset values, COMMIT_DROPPED and STATS_SEQUENCE to 0, shadows read 0.
+       ``ring_out_valid`` and ``ring_in_ready`` go low, and requests inside the node are lost. The
+       transfer register, the delivered set, the hold registers and the banks keep their
+       contents, and the stages finish their frames on the set they have.
+     - ``ring_in_ready`` rises at the fourth ring edge (fifth) after the pin rises, and a request
+       in its first cycle is served
    * - both
-     - both of the above
+     - both of the above, and both handshakes are idle after the later release, with nothing in
+       flight delivered or received
+     - as above
+
+A reset during a handshake returns it to idle. The outcome depends on the handshake's phase.
+Phase 1 has the request high and the acknowledge low, phase 2 both high, phase 3 the request low
+and the acknowledge high, and phase 4 both low while the source still sees the acknowledge high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - handshake
+     - phase
+     - outcome
+   * - ``ring_rst_n``
+     - commit
+     - 1
+     - the set is delivered or not, by timing, and a delivered set is exactly the committed one
+   * - ``ring_rst_n``
+     - commit
+     - 2 to 4
+     - already delivered
+   * - ``ring_rst_n``
+     - statistics
+     - 1
+     - received after the reset ends (STATS_SEQUENCE 1)
+   * - ``ring_rst_n``
+     - statistics
+     - 2
+     - received again after the reset (STATS_SEQUENCE 1) or not, by timing
+   * - ``ring_rst_n``
+     - statistics
+     - 3 and 4
+     - nothing more is received
+   * - ``rst_n``
+     - commit
+     - 1
+     - delivered after the reset ends
+   * - ``rst_n``
+     - commit
+     - 2
+     - delivered again after the reset or not, by timing
+   * - ``rst_n``
+     - commit
+     - 3 and 4
+     - nothing more is delivered
+   * - ``rst_n``
+     - statistics
+     - 1
+     - received whole or not at all, by timing
+   * - ``rst_n``
+     - statistics
+     - 2 to 4
+     - already received
+
+Because a commit in flight during a pixel reset may not be delivered again, and the input stays
+not ready until a delivery, firmware must wait for COMMIT_BUSY = 0 after a pixel reset and then
+commit.
+
+Scan shift
+----------
+
+In the ``shift`` mode both clocks run at 20 MHz, ``scan_en`` and ``test_mode`` are 1, and
+``rst_n`` and ``ring_rst_n`` must stay high, because the reset synchronizers' own flops sit in the
+scan chains and are cleared by the pins. ``test_mode`` holds both internal resets inactive and
+``scan_en`` opens every clock gate. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+to 14 hold ``clk`` flops and chain 15 the ``ring_clk`` flops.

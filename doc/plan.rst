@@ -88,13 +88,85 @@ b enters.
      - output
      - sum and sum of squares over the rectangle
 
-Pipeline and latency
-~~~~~~~~~~~~~~~~~~~~
+Pipeline
+~~~~~~~~
 
-A step is one cycle in which the stage enable is high. Every unit has a fixed latency in steps,
-from the step its inputs are presented at its input registers to the step its outputs stand in
-its output registers. A 3x3 window centres one column behind its newest column, which adds one
-step per window.
+A step is one cycle in which the stage enable is high. Position P = (b, s) stands in the front
+register at step 0. The table gives, for each unit, the step at which its inputs stand in the
+registers that feed it and the step at which its results stand in its own output registers. A
+unit of latency L gives at step t + L the results of the inputs it had at step t. Every unit
+pads to its constant in ``osrad_pkg``. A 3x3 window centres one column behind its newest
+column, so the units after the image window work on position P-1 and those after the structure
+window on P-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - position
+     - inputs at step
+     - latency
+     - results at step
+   * - front register, ``u_img0`` read address
+     - P
+     - 0
+     - 2
+     - 2 (capture of beams b-1 and b-2)
+   * - ``osrad_window`` (newest column and P's tags)
+     - P
+     - 2
+     - 1
+     - 3
+   * - ``osrad_gradient``, gradient memories' read address
+     - P-1
+     - 3
+     - 2
+     - 5
+   * - ``osrad_structure`` (fresh pair and both gradient captures)
+     - P-1
+     - 5
+     - 4
+     - 9
+   * - ``osrad_eigen`` and ``osrad_speckle``
+     - P-2
+     - 9
+     - 14
+     - 23
+   * - ``osrad_diffusion``
+     - P-2
+     - 23
+     - 3
+     - 26
+   * - tensor memories' and ``u_img1`` read address
+     - P-2
+     - 24
+     - 2
+     - 26
+   * - ``osrad_update`` (newest column)
+     - P-2
+     - 26
+     - 5
+     - 31 (new sample of P-3·W-3)
+   * - output register
+     - P-3·W-3
+     - 31
+     - 1
+     - 32
+   * - ``osrad_stats``
+     - P-3·W-3
+     - 31
+     - 2
+     - 33 (sums complete)
+
+Each memory receives the write address of a column two steps after its read address for the
+same column, at steps 2, 5 and 26, so a word is read before it is overwritten and no step reads
+and writes one address. The centre sample of the speckle statistic and the image row b-2 of the
+update come from the ``u_img0`` capture through register delays. The row and column tags that
+drive the edge rules travel with the data in delay lines of the stage control.
+
+An output sample (y, x) is the update of entry position (y+3, x+3), so it reaches the output
+register 3·W + 3 + 32 = 3·W + 35 steps after input sample (y, x) stood in the front register.
+The 35 steps are spent as follows.
 
 .. list-table::
    :header-rows: 1
@@ -122,10 +194,8 @@ step per window.
    * - total
      - 35
 
-The requirements allow three lines plus 48 cycles per stage, which is all that the frame buffer
-reserves. A sample at beam y leaves a stage 3·W + 35 steps after the sample at beam y+3 and the
-same x entered, so the stage spends 35 of its 48 cycles and keeps 13 in reserve. The constants
-stand in ``osrad_pkg``.
+The requirements allow three beams plus 48 cycles per stage. Between the block's ports a stage
+spends 39 of the 48 cycles (see Throughput and latency).
 
 Arithmetic
 ----------
@@ -203,8 +273,8 @@ With A = J11 - J22, B = 2·J12 and S = J11 + J22:
    J12² ≤ J11·J22 for any sum of gradient products, An and Bn lie in [-4096, 4095].
 3. R2 = An² + Bn² and r = floor(sqrt(R2)).
 4. κ = min(1023, floor(1024·r/Sn)), the coherence (λ1 - λ2)/(λ1 + λ2) in 0.10 fixed point.
-5. If r = 0, cosq = sinq = 0. Otherwise cosq = sign(An)·min(511, floor(512·|An|/r)) and
-   sinq = sign(Bn)·min(511, floor(512·|Bn|/r)), which are cos 2θ and sin 2θ in 0.9 fixed point,
+5. If r = 0, cosq = sinq = 0. Otherwise cosq = sign(An)·min(511, floor(512·abs(An)/r)) and
+   sinq = sign(Bn)·min(511, floor(512·abs(Bn)/r)), which are cos 2θ and sin 2θ in 0.9 fixed point,
    θ being the direction of the principal eigenvector (across the edge).
 
 Along-edge rate and diffusion tensor
@@ -222,9 +292,9 @@ With sum = c1 + c2 and diff = c1 - c2, the tensor D = c1·e1·e1ᵀ + c2·e2·e2
   d22 = floor((512·sum - diff·cosq) / 1024)
   d12 = floor(diff·sinq / 1024)
 
-They are 0.10 fixed point, d12 in two's complement. Because c1 ≤ c2 and |cosq|, |sinq| ≤ 511,
-d11 and d22 always lie in [0, 1023] and d12 in [-511, 510], so no clamp is needed. The tensor memory word is
-{2'b00, d12, d22, d11}.
+They are 0.10 fixed point, d12 in two's complement. Because c1 ≤ c2 and abs(cosq), abs(sinq) ≤ 511,
+d11 and d22 always lie in [0, 1023] and d12 in [-511, 510], so no clamp is needed. The tensor
+memory word is {2'b00, d12, d22, d11}.
 
 Divergence and update
 ~~~~~~~~~~~~~~~~~~~~~
@@ -267,9 +337,7 @@ Memories
 
 Each stage has six ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind ``osrad_sram``, twelve in all.
 Port 0 only writes and port 1 only reads, and both clock pins take the stage's gated clock. The
-address of a word is its sample x, and each memory delays its stream by one beam (W steps). The
-read address of a column is issued two steps before the write of the same column, so a word is
-always read before it is overwritten, and no step reads and writes one address.
+address of a word is its sample x, and each memory delays its stream by one beam (W steps).
 
 .. list-table::
    :header-rows: 1
@@ -298,58 +366,119 @@ always read before it is overwritten, and no step reads and writes one address.
 
 ``u_img0`` is written with the new sample in its low half and its own read-out of beam b-1 in
 its high half, and ``u_img1`` likewise with beam b-2 and its own read-out of beam b-3, at the
-update's column. Beam b-2 reaches the update and the speckle statistic through a register delay
-that matches the pipeline between the windows.
+update's column.
 
 The SRAM presents read data after the falling edge of its clock, and the model drives ``dout1``
 unknown 1 ns after every rising edge. The capture register at ``dout1`` samples it at the next
 rising edge with no logic in front, which leaves half a period for the read. Because both SRAM
 clock pins come from the stage's clock gate and the read port stays enabled, a stalled stage gives
-its SRAMs no edge, and ``dout1`` keeps the word that the capture register still owes. The capture
-clock must not lag ``clk1`` by more than the SRAM's output hold time. The static timing view has
-no rising-edge hold arc for ``dout1``, so the flow checks the clock skew between each SRAM and its
-capture group.
+its SRAMs no edge, and ``dout1`` keeps the word that the capture register still owes. The static
+timing view has no rising-edge hold arc for ``dout1``, so the skew between each SRAM's ``clk1``
+and its capture registers is checked separately (see SRAM capture skew).
 
-Frame sequence, flush and drain
--------------------------------
+Frame sequence
+--------------
 
-A stage is idle, running, flushing or draining. An idle stage 0 drops every input sample until
-one with TUSER, which starts a frame at (0, 0). While running, the stage counts beams and samples
-from the geometry. Input TLAST is not used, and a TUSER inside a frame is taken as an ordinary
-sample. After the last sample of the frame the stage inserts three flush beams (H, H+1 and H+2)
-of W steps, then drains for 35 steps, taking no input meanwhile. Rows of the flush beams come from
-the beam-edge rules, and the drain carries the last samples out also when no frame follows. The
-stage is then idle again.
+A stage is idle, starting, running, flushing or draining. An idle stage 0 drops every input sample
+until one with TUSER, which starts a frame at (0, 0). While running, the stage counts beams and
+samples from the geometry of its applied set. Input TLAST is not used, and a TUSER inside a frame
+is taken as an ordinary sample. After the last sample of the frame the stage inserts three flush
+beams (H, H+1 and H+2) of W steps, taking no input, and then drains for 36 steps. Rows of the
+flush beams come from the beam-edge rules, and the drain carries the last samples out also when no
+frame follows. The stage is then idle again.
 
-The first three beams of a frame read the memories, but the edge rules use only rows of the
-current frame.
+The drain is one step longer than the column latency of 35. ``osrad_stats`` completes its sums two
+steps after an output sample reaches it, which is one step after that sample reaches the output
+register. With a drain of 35 steps a stage would go idle one step before the sums of a rectangle
+that ends at the frame's last sample are complete, and with idle input they would never be sent.
+
+Starting a frame costs two cycles without a step: the idle cycle that sees TUSER and a start
+cycle in which the per-frame constants (last beam and sample, rectangle end, Qv² and Kv) settle
+from the applied set. Applying a newly delivered set costs one more idle cycle before these. The
+first three beams of a frame read the memories, but the edge rules use only rows of the current
+frame.
 
 Flow control
 ------------
 
-All pipeline registers of a stage advance together on one enable. The enable is high when the
-stage has a sample (or a flush or drain step) and its downstream buffer has room for every sample
-in flight, and it is computed from registered buffer levels only. It drives the stage's clock
-gates, one per register group, through copies that each drive about 40 gates or fewer. The SRAM
-write strobes follow it.
+All pipeline registers of a stage advance together on one enable. The enable of a cycle is high
+when the stage has work (an input sample while running, or any flush or drain step) and its room
+register is set. The room register is loaded one cycle ahead. It is set when the downstream
+buffer's registered level, plus the push already in flight, plus the push that the current step
+will make, is below the buffer's depth. The enable therefore depends on registers only, and no
+ready signal reaches a stage combinationally. It is built in three copies (one for the stage
+control and its tags, one for the eight clock gates of the west half of the datapath and one for
+the nine of the east half), so no copy drives more than nine gates, against the 40 planned.
 
-The input side registers the west inputs at the edge and keeps a two-entry skid buffer behind a
-registered ``s_axis_tready``. Between the stages an eight-entry FIFO absorbs the steps in flight
-when stage 1 stalls. It is smaller than the smallest frame (64 samples), so stage 0 cannot start a
-second frame while stage 1 still waits for the first sample of the previous one.
+.. list-table::
+   :header-rows: 1
 
-At the east edge the output buffer's level is registered for the stage 1 enable. The input
-``m_axis_tready`` is not registered: it drives only the output register's load and the buffer's
-pop, because a ready seen one cycle late would either lose or repeat a sample at each stall. The
-east port budget leaves 5 ns for that logic.
+   * - buffer
+     - depth
+     - reason
+   * - ``osrad_axis_in`` skid buffer
+     - 2
+     - ``s_axis_tready`` is a register, so the buffer keeps room for the sample in the west port
+       registers and one more.
+   * - ``osrad_fifo`` between the stages
+     - 8
+     - Absorbs stage 1's stalls and frame-start cycles. It is smaller than the smallest frame
+       (64 samples), so stage 0 cannot apply its next set before stage 1 has started the frame.
+   * - ``osrad_axis_out`` output buffer
+     - 4
+     - Keeps stage 1 stepping every cycle while ``m_axis_tready`` is high, with one sample in the
+       east port register, one pushed, one pending and the step being decided. With 2 entries the
+       stage would step once in three cycles.
 
-Trip time
-~~~~~~~~~
+``m_axis_tready`` is not registered. It drives only the output register's load and the output
+buffer's pop, because a ready seen one cycle late would either lose or repeat a sample at each
+stall. The east input budget of 5 ns leaves the other 5 ns of the cycle for that logic.
 
-With the output always ready, a 256 x 512 frame takes 259 beams of 512 steps and a drain of 35
-steps in each stage. Stage 1 flushes while stage 0 fills with the next frame, so the stages stay
-in step and a trip takes 132,643 cycles plus the idle cycles at each frame start. Eight
-iterations (four trips) take 5.3 ms at 100 MHz.
+Each register group of a stage has its own ``sky130_fd_sc_hd__sdlclkp`` clock gate behind
+``osrad_clock_gate``, 18 per stage, with ``scan_en`` on the test enable. The SRAM write enables
+come from the pipeline tags, so a stall of any length holds the capture registers and the
+memories. The gate enables are forced high while the pixel reset is asserted, so every register
+behind a gate receives clock edges during reset. The tags then take their reset at a clock edge as
+well as asynchronously. A simulation that starts with the synchronized reset already low sees no
+falling edge on it and would otherwise keep the power-up values of the tags. The memories are not
+written in reset because their write enables are reset tags.
+
+Throughput and latency
+----------------------
+
+With the output always ready and the next frame waiting at the input, stage 0 starts a frame
+every H·W + 3·W + 36 + 2 cycles (the samples, the flush, the drain and the two start cycles), and
+one cycle more when a new set is applied between the frames. Stage 1 flushes while stage 0 fills
+with the next frame, so the cascade keeps this period. At the input, after the last sample of a
+frame the block takes at most two more samples into its skid buffer and then holds
+``s_axis_tready`` low until stage 0 starts the next frame.
+
+A stage between the block's ports adds 3·W + 39 cycles. A sample moves from the west port
+registers into the front register in one cycle, reaches the output register 3·W + 35 steps later,
+and takes three more cycles through the output buffer and the east port register to its
+transfer. In the cascade, stage 0 hands a sample to the FIFO 3·W + 37 cycles after its input
+transfer, the FIFO holds two samples in steady flow (those that arrive during stage 1's start
+cycles), and stage 1 adds 3·W + 39, so output sample (y, x) leaves 6·W + 78 cycles after input
+sample (y, x) was transferred. The first samples of a frame wait two cycles longer in the skid
+buffer, over stage 0's start cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (256 x 512, two stages)
+     - specified
+     - limit
+     - measured (bench run ``workload``)
+   * - frame period (trip)
+     - 132,646 cycles
+     - 133,000 cycles
+     - 132,646 cycles
+   * - latency beyond six beams
+     - 78 cycles, 80 for the first samples of a frame
+     - 96 cycles (three beams and 48 cycles per stage)
+     - 80 cycles (largest over a frame)
+
+Eight iterations (four trips) take 5.31 ms at 100 MHz with two stages, and 10.61 ms with one.
 
 Configuration
 -------------
@@ -359,8 +488,12 @@ commit copies the set (geometry, rectangle, coherence constant, and each stage's
 speckle scale) into a transfer register, and a four-phase handshake moves it to the pixel
 domain's delivered register. Stage 0 applies the newest delivered set when it is idle, that is
 after its drain, or at once when it is empty after a reset. Stage 1 takes stage 0's applied set
-when it starts a frame. One frame therefore never sees two configurations, whatever the time of
-a commit.
+when it starts a frame, which is safe because the FIFO between them is shallower than a frame.
+An assertion in stage 1's control checks that an idle stage 1 finds TUSER at the head of its
+FIFO. One frame therefore never sees two configurations, whatever the time of a commit. The
+stage control derives Qv² and Kv from the applied set in the start cycle, and the update keeps its
+own copy of the time step beside its multiplier, because the path from the applied set across the
+stage missed timing by 0.17 ns in run P3.
 
 Clocks and resets
 -----------------
@@ -373,45 +506,157 @@ Clocks and resets
      - domain
    * - ``clk``
      - 100 MHz
-     - stream, stages, FIFO, pixel side of the crossings
+     - stream, stages, buffers, pixel side of the crossings
    * - ``ring_clk``
      - 25 MHz, asynchronous to ``clk``
      - ring node and registers, ring side of the crossings
 
-The two domains meet only in ``osrad_config_cdc`` and ``osrad_stats_cdc`` (four-phase handshakes
-whose request and acknowledge pass through two-flop synchronizers, with data held stable while
-loaded) and in the status bits, which pass through two-flop synchronizers.
+The two domains meet only in ``osrad_config_cdc`` and ``osrad_stats_cdc`` and in the status bits.
+Each crossing is a four-phase handshake whose request and acknowledge pass through two-flop
+synchronizers (``osrad_sync``), with its data held stable from the request until the acknowledge
+returns. The status bits (SET_PENDING, STATS_DROPPED) come from pixel-domain flops and pass
+through two-flop synchronizers. Only the request and acknowledge registers of a handshake are
+reset. The transfer register and the statistics hold registers have no reset, so a reset of the
+sending side cannot change them while the other side loads them. The constraints bound every
+path into a synchronizer and every path from handshake data to one pixel period (10 ns) and
+exclude them from hold checks, because the data is loaded two or more destination cycles after
+its request passes a synchronizer.
 
-Each domain has its own reset synchronizer (``osrad_reset_sync``): the reset asserts
-asynchronously and is released two cycles of the domain's clock after the pin rises.
-``test_mode`` holds both synchronizer outputs inactive. Each reset must be held low for at least
-4 cycles of its own clock.
+Each domain has its own reset synchronizer (``osrad_reset_sync``). The reset asserts
+asynchronously with the pin and is released at the second edge of the domain's clock after the
+pin rises (the third if the first flop goes metastable). ``test_mode`` holds both synchronizer
+outputs inactive. Pipeline tags, counters, buffer pointers and the handshakes' request and
+acknowledge registers are reset. Datapath registers are not, because the tags decide which of
+their values are used.
+
+Each reset must be held low for at least 4 cycles of its own clock (40 ns for ``rst_n``, 160 ns
+for ``ring_rst_n``), and both clocks must run, because each handshake returns to idle through the
+other domain's clock. The table lists what a reset must clear and how long that takes. Every need
+is met either within the synchronizer's release or by the pipeline, so the minimum leaves margin
+for the reset distribution. The testbench applies every reset at exactly the minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what must be cleared
+     - time needed
+     - how it is met
+   * - either
+     - every register with reset
+     - none, the clear is asynchronous
+     - any pulse
+   * - ``rst_n``
+     - every gated register group takes a clock edge in reset
+     - 2 ``clk`` cycles (the gate's latch opens in the low phase, then passes the rising edge)
+     - the internal reset lasts the pulse plus 2 cycles
+   * - ``rst_n``
+     - no sample remains in a stage or buffer
+     - none, the valid tags and levels clear asynchronously
+     - any pulse
+   * - ``ring_rst_n``
+     - the pixel side drops a commit acknowledge before the ring side samples it again, so
+       COMMIT_BUSY reads 0 after the reset
+     - 50 ns (two synchronizer flops, the acknowledge register and one cycle of phase and
+       metastability)
+     - the ring side samples it no earlier than 80 ns after the pin rises, 240 ns after the
+       assertion at the minimum length
+   * - ``rst_n``
+     - the ring side drops a statistics acknowledge before the pixel side can start a new set
+     - 4 ``ring_clk`` cycles (160 ns)
+     - no set can complete that soon: the input stays not ready until a set is delivered, and the
+       first sums of a frame complete at least 3·W + 36 steps (84 with W = 16) after its first
+       sample
 
 A pixel reset alone clears the stages, buffers and the pixel side of the crossings, and holds
 ``s_axis_tready`` and ``m_axis_tvalid`` low. The input stays not ready until a set has been
 delivered after the reset. A ring reset alone returns the registers to their defaults and holds
 ``ring_out_valid`` and ``ring_in_ready`` low, and the stages finish their frames on the
-configuration they have. Only the request and acknowledge registers of a handshake are reset, so
-either handshake returns to idle when either side is reset, and its data is never changed by a
-reset while the other side may load it.
+configuration they have. The outcome of each reset in each phase of each handshake is given in
+the interface specification.
 
 Test
 ----
 
 All registers are scan registers in 16 chains. A chain holds flops of one clock only, so no
-lockup latch is needed, and the ring domain has a chain of its own. Clock gates are
-``sky130_fd_sc_hd__sdlclkp`` cells with ``scan_en`` on their test enable. In the ``shift`` mode
-both clocks run at 20 MHz, ``scan_en`` and ``test_mode`` are 1, and every chain is flushed in a
-gate-level simulation. In ``func`` both are 0.
+lockup latch is needed. Chains 0 to 14 hold the 10,893 flops of ``clk`` (717 to 736 each) and
+chain 15 the 704 flops of ``ring_clk`` (counts from run P3). Each synchronizer's first flop is
+followed in its chain by its second. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with
+``scan_en`` on their test enable. In the ``shift`` mode both clocks run at 20 MHz, ``scan_en``
+and ``test_mode`` are 1, and both reset pins stay high, because the reset synchronizers' own flops
+are cleared by the pins and sit in the chains. Every chain is flushed in a gate-level simulation.
+In ``func`` both ``scan_en`` and ``test_mode`` are 0. The RTL reads no ``scan_in`` and ties
+``scan_out`` low, and the chains are stitched in layout.
 
 Floorplan
 ---------
 
-The block is laid out flat, as one sign-off level, so its sign-off timing is the flat timing.
-The outline, the macro rows and the channels are derived in the floorplan script and its run
-records. The SRAMs stand in two rows of six along the north and south core edges, each turned a
-quarter turn so that its long edges (write data on one, read data on the other) face the vertical
-channels. Stage 0 owns the west three columns and stage 1 the east three.
+The block is laid out flat, as one sign-off level, so its sign-off timing is the flat timing and
+the whole IR-drop limit of 3% per rail belongs to this level. The figures below come from the
+floorplan of run P3 (first full synthesis, 727,353 um² of standard cells with scan flops, of which
+72,588 um² come from the scan swap).
+
+Outline
+~~~~~~~
+
+The SRAMs stand in two rows of six along the north and south core edges. Each is turned a quarter
+turn, so that its long edges carry the write data on one side and the read data on the other and
+face the vertical channels between macros, and its write controls face the logic band. A turned
+macro is 416.54 um wide and 683.1 um tall. The width follows from the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the width
+     - um
+     - reason
+   * - die edge to core
+     - 2 x 10
+     - core margin
+   * - end channels
+     - 2 x 30
+     - pins on the outer macro edges (35 to 40 per end macro) need tracks between the macro and
+       the core boundary
+   * - macros
+     - 6 x 416.54
+     - turned SRAM width
+   * - inner channels
+     - 4 x 45
+     - ``din0`` and ``dout1`` of two macros and the stage's nets across the channel
+   * - centre channel
+     - 80
+     - the ring pins and their 103 port registers in the north, the clock, reset and scan pins in
+       the south
+   * - total
+     - 2,839.24
+     -
+
+Snapped to the placement sites (0.46 um) this gives a core of 2,818.88 um and a die of
+2,839.12 um, and the inner channels become 44.91 um. The height is the width over 1.5, rounded
+to 688 rows of 2.72 um, so the core is 1,871.36 um and the die 1,893.12 um tall (aspect 1.4997,
+5.37 mm²). Each row keeps a gap of 10 um to its core edge for ``csb1`` and ``addr1``, which face
+that edge. The band between the rows is 1,871.36 - 2 x (683.1 + 10) = 485.16 um. Each row is
+then moved by 0.35 um toward the band so that the macro's channel pins land on met3 tracks
+(origins on a 0.68 um grid), which leaves a band of 484.46 um. Halos are 5 um at the macro sides
+and 10 um toward the band.
+
+The starting utilization is 43.4%, not the 58% of the requirements, and this stays open. Each
+macro with its gap and halos keeps out (416.54 + 10) x (683.1 + 20) = 299,900 um², so twelve keep
+out 3.60 mm² of the 5.28 mm² core and leave 1.68 mm² for 0.727 mm² of cells. At 58% the die
+would be 2,723 um wide, and the inner channels would shrink to 16 um. A placement at 62% with
+10.3 um channels, noted in the record of runs P1 to P3, failed the channel bound in five channels
+(75 nets against a capacity of 70 to 74), and run P1 showed that 40 um channels with logic in their mouths overflow in the global
+route. The outline is therefore set by the macro rows and the channels that routing needs, not
+by the cell area. The twelve SRAMs alone take 3.41 mm² (0.285 mm² each, against the 0.25 mm²
+that the requirements assume).
+
+Macros and band
+~~~~~~~~~~~~~~~
+
+Stage 0 owns the west three macro columns and stage 1 the east three. The north row is placed in
+MXR90 and the south row in R270, so that ``clk0``, ``csb0`` and ``addr0`` face the band, ``din0``
+faces west, ``dout1`` faces east and ``csb1`` and ``addr1`` face the core edge. The band holds
+each stage's datapath in data-flow order from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +664,7 @@ channels. Stage 0 owns the west three columns and stage 1 the east three.
    * - column within a stage
      - north row
      - south row
-     - band
+     - band below or above
    * - west
      - ``u_img0``
      - ``u_grad_a``
@@ -433,4 +678,86 @@ channels. Stage 0 owns the west three columns and stage 1 the east three.
      - ``u_tensor_b``
      - diffusion tensor, update, statistics
 
-Signals use met1 to met4, and the power grid met4 and met5.
+Every channel carries a partial blockage of 30% density and a soft blockage over the 40 um of
+its mouth, so that the placer leaves the channels to the macro wires. The north centre channel
+has no partial blockage, because it holds the ring port registers. The capture registers
+of each SRAM are placed at its ``dout1`` pins (about 13 um away). The ring register file and both
+crossings sit in the band, because their configuration and statistics nets would overflow the
+north centre channel's cut. Only the 103 ring port registers stand in a fence in the top 120 um of
+that channel.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - placement
+   * - west
+     - ``s_axis_*`` (20)
+     - met3 at 1.36 um pitch, centred on the band (27 um)
+   * - east
+     - ``m_axis_*`` (20)
+     - met3 at 1.36 um pitch, centred on the band (27 um)
+   * - north
+     - ``ring_*`` (105)
+     - centre channel, met2 and met4 in turn at 0.92 um pitch (49 um of 80 um), inputs on the west
+       half and outputs on the east half
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (36)
+     - centre channel, met2 and met4 in turn (17 um)
+
+Power grid
+~~~~~~~~~~
+
+Signals use met1 to met4, and the power grid met4 and met5. The cells take met1 rails (0.48 um)
+along their rows, met4 straps 1.6 um wide at a 27.14 um pitch across the core, and met5 straps
+1.6 um wide at a 27.2 um pitch over the band. A turned SRAM's only supply metal reachable from
+above is four met4 bars along its short edges (ground, power, power, ground from south to north),
+which then run parallel to met5. Each bar gets a met5 strap laid exactly on it, centred 2.23 um
+(ground) and 5.63 um (power) from each macro edge, so the two straps at an edge are one met5 pitch
+(3.4 um) apart. These straps run along the whole row, through the channels, and a macro grid adds
+the met4 to met5 vias down to the bars. No run has recorded the static IR drop with 6 mW per SRAM
+yet, so the strap pitches are not yet confirmed against the 3% limit.
+
+Channel bound
+~~~~~~~~~~~~~
+
+Before detailed routing each macro channel is judged by the partition bound of "Comparison of
+formulations and a heuristic for packing Steiner trees in a graph" (section 3.1, the partition
+heuristic). The channel's gcells form one part and the rest of the die the other. Every net with
+terminals in both parts uses at least one cut edge, so g such nets against the cut capacity c
+(free tracks on met1 to met4 after the router's blockages) leave an overflow of at least
+ceil((g - c) / e) on some of the e cut edges. In run P3 the bound is 0 in all 14 channels,
+and the tightest is the north centre channel with 274 nets against 468. The bound is a necessary
+condition only. In run P1 it passed in a channel (193 nets against 224) where the global route
+overflowed, so the global route's overflow is checked as well.
+
+SRAM capture skew
+~~~~~~~~~~~~~~~~~
+
+The SRAM model drives ``dout1`` unknown 1 ns after each rising ``clk1`` and gives the new word
+3 ns after the falling edge, 2 ns before the next rising edge. A capture register whose clock
+lags ``clk1`` may take the unknown value, and static timing does not see it, because the view has
+no hold arc for ``dout1``. A flow script therefore compares, after clock tree synthesis and after
+routing, the ``clk1`` arrival of every SRAM with the clock arrivals of its capture registers at
+the slow, typical and fast corners. The latest capture clock may lag ``clk1`` by at most 0.5 ns,
+half of the 1 ns, which keeps the rest for the register's hold time, the 50 ps hold uncertainty
+and the derates. The earliest may lead ``clk1`` by at most 1.0 ns of the 2 ns, which keeps the
+rest for the setup time and the 0.3 ns setup uncertainty. Each capture group shares its SRAM's
+gated clock. The check has not yet been recorded in a run. The SRAM has a typical-corner timing
+view only, so every figure that rests on its delays is an estimate, and the constraints give its
+cells twice the derate of the standard cells. That view also limits the address and mask pins to
+a 0.04 ns transition, which no cell meets at the slow corner, so the flow reads a copy without
+that limit and holds those pins to the cells' own limit.
+
+Spare cells
+~~~~~~~~~~~
+
+For the two ECOs, 110 spare gates stand in five clusters of 22, beside each stage's image window,
+beside each stage's final adder and beside the ring register file. Their inputs are tied low and
+they are kept from optimization. The ECOs are estimated at about 130 cells (rounding) and about
+215 cells (beam-edge replication, 96 window bits a stage and the new register bit), under the
+limit of 300 added or moved cells each.
