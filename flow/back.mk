@@ -1,0 +1,46 @@
+include tools/back.mk
+
+FINAL_DIR ?= build/osrad/final
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(SRAM_REF)/gds/$(SRAM).gds
+BACK_ENV = $(PNR_ENV) FINAL_DIR=$(FINAL_DIR)
+BACK_SDC = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/osrad_common.sdc
+
+.PHONY: cts route finish gds sram-skew final-picture
+
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(BACK_SDC)
+	$(BACK_ENV) $(BACK_RUN) -log $(PNR_DIR)/7_cts.log flow/cts.tcl
+
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(BACK_SDC)
+	$(BACK_ENV) $(BACK_RUN) -log $(PNR_DIR)/8_route.log flow/route.tcl
+
+$(FINAL_DIR)/osrad.def: $(PNR_DIR)/8_route.odb flow/finish.tcl $(FLOW_SETTINGS) $(BACK_SDC)
+	mkdir -p $(@D)
+	$(BACK_ENV) $(BACK_RUN) -log $(FINAL_DIR)/finish.log flow/finish.tcl
+
+$(FINAL_DIR)/osrad.gds: $(FINAL_DIR)/osrad.def scripts/gds_merge.py
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< --top osrad --out $@ \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(VIEWS_DIR)/$(SRAM).lef --gds $(CELL_GDS) --gds $(SRAM_GDS)
+
+cts: $(PNR_DIR)/7_cts.odb
+route: $(PNR_DIR)/8_route.odb
+finish: $(FINAL_DIR)/osrad.def
+gds: $(FINAL_DIR)/osrad.gds
+
+# SRAM capture skew after the tree, on placed wires, and on the final extraction
+$(PNR_DIR)/sram_skew.rpt: $(PNR_DIR)/7_cts.odb scripts/sram_skew.tcl $(FLOW_SETTINGS) $(SDC_FILE)
+	$(BACK_ENV) SKEW_DATABASE=$< SKEW_REPORT=$@.part $(BACK_RUN) -log $(PNR_DIR)/sram_skew.log scripts/sram_skew.tcl
+	mv $@.part $@
+
+$(FINAL_DIR)/sram_skew.rpt: $(FINAL_DIR)/osrad.def scripts/sram_skew.tcl $(FLOW_SETTINGS) $(SDC_FILE)
+	$(BACK_ENV) SKEW_DATABASE=$(FINAL_DIR)/osrad.odb SKEW_SPEF_PREFIX=$(FINAL_DIR)/osrad_ SKEW_REPORT=$@.part \
+	  $(BACK_RUN) -log $(FINAL_DIR)/sram_skew.log scripts/sram_skew.tcl
+	mv $@.part $@
+
+sram-skew: $(PNR_DIR)/sram_skew.rpt $(FINAL_DIR)/sram_skew.rpt
+
+$(FINAL_DIR)/osrad.png: $(FINAL_DIR)/osrad.def scripts/picture.tcl
+	$(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(PICTURE_RUN) scripts/picture.tcl
+
+final-picture: $(FINAL_DIR)/osrad.png

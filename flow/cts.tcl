@@ -1,0 +1,60 @@
+source [file dirname [info script]]/settings.tcl
+
+# both modes at the slow and fast corners
+set fast_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty $slow_lib
+read_liberty $fast_lib
+read_liberty $sram_lib
+read_db $pnr_dir/6_place.odb
+set shift_sdc_file $::env(SHIFT_SDC_FILE)
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+foreach mode {func shift} {
+  define_scene ${mode}_slow -mode $mode -liberty [list $slow_lib $sram_lib]
+  define_scene ${mode}_fast -mode $mode -liberty [list $fast_lib $sram_lib]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers
+
+# one tree a clock, the SRAM clock pins balanced against the registers behind the same gate
+set clock_max_skew 0.15
+set_placement_padding -masters $tie_master -left 1 -right 1
+clock_tree_synthesis -max_skew $clock_max_skew
+report_cts
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+set_propagated_clock [all_clocks]
+
+# scan_en and test_mode are held by case analysis in both modes, which leaves the nets behind them
+# without wires to time and out of repair; they are freed for the layout, which then buffers them and
+# pads hold on the shift paths in either mode
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# repair after the tree
+set setup_margin 0.0
+set hold_margin 0.15
+set electrical_margin 20
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $pnr_dir/7_cts.odb
+write_def $pnr_dir/7_cts.def

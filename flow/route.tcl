@@ -1,0 +1,121 @@
+source [file dirname [info script]]/settings.tcl
+
+# both modes at the slow and fast corners
+set fast_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty $slow_lib
+read_liberty $fast_lib
+read_liberty $sram_lib
+read_db $pnr_dir/7_cts.odb
+set shift_sdc_file $::env(SHIFT_SDC_FILE)
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $shift_sdc_file
+foreach mode {func shift} {
+  define_scene ${mode}_slow -mode $mode -liberty [list $slow_lib $sram_lib]
+  define_scene ${mode}_fast -mode $mode -liberty [list $fast_lib $sram_lib]
+}
+set_propagated_clock [all_clocks]
+
+# scan_en and test_mode are held by case analysis in both modes, which leaves the nets behind them
+# without wires to time and out of repair; they are freed for the layout, which then buffers them and
+# pads hold on the shift paths in either mode
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# global route, which stops on any overflow
+global_route -verbose -congestion_report_file $pnr_dir/8_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# antennas first, so that repair sees the diodes; the SRAM inputs carry a gate area in the run-time
+# view, so their nets are judged too
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# the kit's cell view gives the diode pin a gate area, so every diode would also count as a gate that
+# it protects; sign-off counts the diode as diffusion alone, and so does the model reset here
+[[[ord::get_db] findMaster $diode_cell] findMTerm DIODE] createDefaultAntennaModel
+repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
+check_placement
+
+# repair on the global routes, with some setup slack and slew kept for the extraction and the diodes
+set setup_margin 0.05
+set hold_margin 0.1
+set electrical_margin 20
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+check_antennas
+
+# detailed route on the signal layers alone
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $pnr_dir/8_route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set router_violations [detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $pnr_dir/8_antenna.rpt]
+puts "route: $router_violations router violations, $antenna_violations antenna violations"
+
+# databases before extraction, which drops the router's patches
+write_db $pnr_dir/8_route.odb
+write_def $pnr_dir/8_route.def
+
+# timing on extracted wires, slow corner with the maximum rules and fast with the minimum
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+proc extract_corners {} {
+  foreach {corner rc} {slow max fast min} {
+    extract_parasitics -ext_model_file $::rules.$rc.calibre
+    write_spef $::pnr_dir/8_route_$corner.spef
+  }
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      read_spef -corner ${mode}_$corner $::pnr_dir/8_route_$corner.spef
+      report_checks -scenes ${mode}_$corner -path_delay max -format slack_only
+      report_checks -scenes ${mode}_$corner -path_delay min -format slack_only
+    }
+  }
+  report_tns
+  report_tns -min
+}
+extract_corners
+
+# rounds on the extracted wires until slews and loads keep a tenth of their limits, because the diodes
+# that the router adds and the sign-off extraction move them past the estimates
+set extracted_share 0.1
+for {set round 1} {$round <= 3} {incr round} {
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  set slew_share [sta::max_slew_check_slack_limit]
+  set load_share [sta::max_capacitance_check_slack_limit]
+  puts [format "route: setup %.3f ns, hold %.3f ns, slew %.0f%% and load %.0f%% inside their limits" \
+    $setup_slack $hold_slack [expr {100 * $slew_share}] [expr {100 * $load_share}]]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_share >= $extracted_share && $load_share >= $extracted_share} {
+    break
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $pnr_dir/8_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set router_violations [detailed_route_num_drvs]
+  set antenna_violations [check_antennas -report_file $pnr_dir/8_antenna.rpt]
+  puts "route: round $round, $router_violations router violations, $antenna_violations antenna violations"
+  write_db $pnr_dir/8_route.odb
+  write_def $pnr_dir/8_route.def
+  extract_corners
+}
+report_clock_skew
+report_wire_length -summary
