@@ -22,3 +22,10 @@ EQUIV_REFERENCE = $(SYNTH) ref --top $(TOP) $(addprefix -G ,$(TOP_PARAMETERS)) \
 EQUIV_PREPARE = tclsh tools/equiv_job.tcl $(EQUIV_DIR) $(TOP) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages \
                 "$(CELL_LIBERTY_SLOW) $(SRAM_LIBERTY)" "clk ring_clk" $(THREADS) $(EQUIV_BUDGET_S)
 EQUIV_RUN = $(EQUIV) --config job.yaml
+
+# simulator options used by the make rules
+SIM_TOP = --top
+SIM_PARAMETER = -G
+SIM_FILELIST = -f
+SIM_LIBRARY = -v
+SIM_THREADS = --threads $(THREADS)
