@@ -2,8 +2,8 @@ BENCH_DIR ?= $(BUILD)/bench
 BENCH_KIT = $(PDK_ROOT)/sky130A/libs.ref
 BENCH_SOURCES = -DFUNCTIONAL -DUNIT_DELAY=\#0 $(shell jq -r '.files[]' design.json) \
                 $(BENCH_KIT)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-                -v $(BENCH_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
-                -v $(BENCH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+                $(SIM_LIBRARY) $(BENCH_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+                $(SIM_LIBRARY) $(BENCH_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
                 $(shell jq -r '.bench.files[]' design.json)
 BENCH_RUNS = $(shell jq -r '.bench.plusargs[] | gsub(" "; ",")' design.json)
 
@@ -17,7 +17,7 @@ bench: $(addprefix bench-run-,$(BENCH_RUNS))
 
 bench-run-%:
 	mkdir -p $(BENCH_DIR)
-	{ $(SIM) $(BENCH_SOURCES) --top osrad_tb $(subst $(comma), ,$*) +period_ns=10; echo "simulator exit $$?"; } 2>&1 \
+	{ $(SIM) $(BENCH_SOURCES) $(SIM_TOP) osrad_tb $(subst $(comma), ,$*) +period_ns=10; echo "simulator exit $$?"; } 2>&1 \
 	  | $(BENCH_QUIET) > $(BENCH_DIR)/$(subst +,,$*).log
 	grep -qx "BENCH PASS" $(BENCH_DIR)/$(subst +,,$*).log
 	grep -qx "simulator exit 0" $(BENCH_DIR)/$(subst +,,$*).log
@@ -25,7 +25,7 @@ bench-run-%:
 # no control output is unknown once its domain's reset has acted
 bench-unknown:
 	mkdir -p $(BENCH_DIR)
-	{ $(SIM) $(BENCH_SOURCES) --top osrad_tb +test=unknown; echo "simulator exit $$?"; } 2>&1 \
+	{ $(SIM) $(BENCH_SOURCES) $(SIM_TOP) osrad_tb +test=unknown; echo "simulator exit $$?"; } 2>&1 \
 	  | $(BENCH_QUIET) > $(BENCH_DIR)/unknown.log
 	grep -qx "BENCH PASS" $(BENCH_DIR)/unknown.log
 	grep -qx "simulator exit 0" $(BENCH_DIR)/unknown.log
