@@ -8,12 +8,30 @@ set aspect_tolerance 0.005
 set size_tolerance 1.0
 set scan_enable_fanout 64
 
+# open items, rows 'check_floorplan ITEM reason' of the pending list
+set pending [dict create]
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^check_floorplan\s+(\S+)\s*(.*)$} $line -> item reason]} {
+      dict set pending $item [string trim $reason]
+    }
+  }
+  close $channel
+}
+
 set passed 0
 set failed 0
+set open 0
+set checked [dict create]
 proc verdict {ok item detail} {
+  dict set ::checked $item $ok
   if {$ok} {
     incr ::passed
     puts "PASS $item: $detail"
+  } elseif {[dict exists $::pending $item] && [llength [regexp -all -inline {\S+} [dict get $::pending $item]]] >= 3} {
+    incr ::open
+    puts "OPEN $item: $detail \[pending: [dict get $::pending $item]\]"
   } else {
     incr ::failed
     puts "FAIL $item: $detail"
@@ -380,7 +398,15 @@ if {$::env(CHECK_PART) eq "netlist"} {
   verdict [expr {$fanout <= $scan_enable_fanout}] scan_enable_buffered "scan_en port drives $fanout pins"
 }
 
-puts "$passed passed, $failed failed"
+# a pending row must still cover a failing item of this session
+dict for {item ok} $checked {
+  if {$ok && [dict exists $pending $item]} {
+    incr failed
+    puts "FAIL pending: nothing fails under the row check_floorplan $item, remove the row"
+  }
+}
+
+puts "$passed passed, $failed failed, $open open"
 if {$failed} {
   error "floorplan check: $failed failed"
 }
