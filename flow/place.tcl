@@ -106,6 +106,9 @@ foreach {site pattern} $spare_sites {
 }
 global_connect
 
+# a buffer at every port, which keeps the port registers' pins off the outside nets
+buffer_ports -inputs -outputs
+
 # electrical repair; the fanout limit also gives scan_en its buffer tree
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement

@@ -38,9 +38,6 @@ report_worst_slack -min
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
-# the kit's cell view gives the diode pin a gate area, so every diode would also count as a gate that
-# it protects; sign-off counts the diode as diffusion alone, and so does the model reset here
-[[[ord::get_db] findMaster $diode_cell] findMTerm DIODE] createDefaultAntennaModel
 repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
 check_placement
 

@@ -1,7 +1,10 @@
 # views
 set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
-set tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# the platform's cell views, as sign-off reads them: they carry the contacts inside the pins, which the
+# kit's own cell LEF leaves out, and no gate area on the diode's pin
+set platform_lef $::env(FLOW_HOME)/platforms/sky130hd/lef
+set tech_lef $platform_lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set views_dir $::env(VIEWS_DIR)
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8

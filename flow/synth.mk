@@ -10,8 +10,8 @@ EQUIV_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 
 PDK_REF = $(PDK_ROOT)/sky130A/libs.ref
 CELL_LIBERTY_SLOW = $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-TECH_LEF = $(PDK_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF = $(PDK_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 # the SRAM's run-time Liberty copy, without the slew limit on its address and mask pins, is made
 # by the layout rules
