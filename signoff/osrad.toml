@@ -17,6 +17,8 @@ sdc = ["constraints/osrad_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# run-time copy with a gate area on every input, so that the antenna check sees the nets into the SRAMs
+lef = "build/osrad/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
