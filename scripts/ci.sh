@@ -29,7 +29,7 @@ closing() {
 # the function checks run beside the flow from the start, in a process group of their own
 function_log=$log_dir/04_signoff_function.log
 function_start=$SECONDS
-setsid "$signoff" run signoff/osrad.toml --only lock,design,bench,mutants --out build/signoff-ci/function -j 4 \
+setsid "$signoff" run signoff/osrad.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/function -j 4 \
   > "$function_log" 2>&1 < /dev/null &
 function_pid=$!
 function_done=0
