@@ -24,9 +24,10 @@ SDC_FUNC = constraints/osrad_func.sdc
 SDC_SHIFT = constraints/osrad_shift.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/osrad_common.sdc
 
-# cells that no step of the flow may use: power-domain cells, probe points and the spare macro
+# cells that no step of the flow may use: power-domain cells, probe points and the spare macro; and2_0
+# abutting o21ai_0, a21boi_0 or clkbuf_1 breaks npc.2 in the kit's DRC (24 markers in run S1)
 DONT_USE_CELLS = sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
-                 sky130_fd_sc_hd__macro_sparecell
+                 sky130_fd_sc_hd__macro_sparecell sky130_fd_sc_hd__and2_0
 
 # synthesis also leaves out what later steps add: scan flops, lockup latches, hold delays,
 # three-state drivers and free clock gates
