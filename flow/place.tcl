@@ -109,6 +109,18 @@ global_connect
 # a buffer at every port, which keeps the port registers' pins off the outside nets
 buffer_ports -inputs -outputs
 
+# later repairs removed ring_rst_n's port buffer in run S2, so each reset port gets a buffer of its own
+# that no repair may take out
+foreach port {rst_n ring_rst_n} {
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match sky130_fd_sc_hd__buf_* [[$buffer getMaster] getName]]} {
+    set buffer [insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name ${port}_port \
+      -net_name ${port}_port]
+  }
+  set_dont_touch [get_cells [$buffer getName]]
+}
+
 # electrical repair; the fanout limit also gives scan_en its buffer tree
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement

@@ -89,7 +89,7 @@ extract_corners
 # rounds on the extracted wires until slews and loads keep a tenth of their limits, because the diodes
 # that the router adds and the sign-off extraction move them past the estimates
 set extracted_share 0.1
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
   set slew_share [sta::max_slew_check_slack_limit]
