@@ -24,8 +24,8 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
      - high
      - Both SRAM clock pins take the stage's gated clock and the read port stays enabled, so a
        stalled stage gives its SRAMs no edge.
-     - bench run ``stalls`` (seeds 1 and 2) in RTL simulation with the kit's SRAM model.
-       Gate-level simulation not run yet.
+     - bench run ``stalls`` (seeds 1 and 2) in RTL simulation with the kit's SRAM model, and in
+       sign-off's gate-level simulation of the routed netlist (run S3).
    * - R2
      - After a pixel reset the input never became ready, because a set was applied only at a frame
        start that could not enter. A stage starting on any sample misaligned every later frame.
@@ -62,8 +62,8 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
      - high
      - A met5 strap lies on each of an SRAM's four met4 bars and runs through the flanking
        channels, and a macro grid adds the vias.
-     - grid connectivity check of the flow's grid stage. Sign-off grid, macros and IR-drop checks
-       not run yet.
+     - grid connectivity check of the flow's grid stage; sign-off grid, macros and IR-drop checks
+       passed in run S3.
    * - R8
      - SRAM pins faced the core boundary with no track for 72 pins.
      - high
@@ -93,8 +93,8 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
      - Each capture group shares its SRAM's gated clock and is placed at its ``dout1`` pins, and a
        flow script checks the skew between every ``clk1`` pin and its capture registers at three
        corners.
-     - SRAM capture skew check after clock tree synthesis and after routing. Not recorded in a run
-       yet.
+     - SRAM capture skew check after clock tree synthesis and after routing (layout of run S3:
+       every SRAM passes at three corners, see the run record).
    * - S3
      - Firmware could read statistics words of two different frames, and could not tell that a
        new set had arrived.
@@ -123,8 +123,8 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
      - medium
      - The clock-gate enables are forced high while the pixel reset is asserted, so every gated
        register takes its reset at a clock edge too.
-     - four-state simulation ``make bench-unknown``. Sign-off gate-level simulation from a random
-       start not run yet.
+     - four-state simulation ``make bench-unknown``; sign-off gate-level simulation from three
+       random starts and from all ones passed in run S3.
    * - B3
      - With a two-entry output buffer and the room rule counting the samples in flight, stage 1
        steps only once in three cycles with ``m_axis_tready`` always high, a third of the required

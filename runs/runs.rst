@@ -48,3 +48,13 @@ standard-cell area of the scan-inserted netlist. Each run has a record beside th
      - not run
      - 727,353
      - :doc:`p1-p3-channels`
+   * - L1 / S1
+     - 62e4bbb
+     - GDS, whole sign-off
+     - +0.074
+     - 0
+     - +0.139
+     - 0
+     - 0 router, 24 npc.2 in the kit's DRC
+     - 735,080 (placed, with buffers and taps)
+     - :doc:`s1-first-signoff`
