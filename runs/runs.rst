@@ -58,3 +58,23 @@ standard-cell area of the scan-inserted netlist. Each run has a record beside th
      - 0 router, 24 npc.2 in the kit's DRC
      - 735,080 (placed, with buffers and taps)
      - :doc:`s1-first-signoff`
+   * - L2 / S2
+     - 98f72d2
+     - GDS, whole sign-off
+     - +0.773
+     - 0
+     - +0.147
+     - 0
+     - 0
+     - 743,240 (placed)
+     - :doc:`s2-s3-signoff`
+   * - L4 / S3
+     - 90b45e5
+     - GDS, whole sign-off
+     - +0.211
+     - 0
+     - +0.144
+     - 0
+     - 0
+     - 730,010 (placed)
+     - :doc:`s2-s3-signoff`

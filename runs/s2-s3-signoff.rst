@@ -26,3 +26,69 @@ remove. A targeted run on the five-round layout (before the buffer fix) cleared 
 The antenna net runs from a slew buffer in the band up a channel to the SRAM's read address pin
 at the core edge. The flow's own antenna check, with the same run-time SRAM view and rules, finds
 nothing on it, so the two checks differ on this net; the cause is not found yet.
+
+S3 is the whole sign-off, with --record, on run L4, which rebuilt commit 90b45e5 from placement to GDS.
+It took about 22 minutes on 12 cores.
+
+.. image:: s3-routed.png
+   :width: 600
+
+28 checks passed: lock, design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl,
+crossings, grid, antenna, macros, placement, parasitics, corners, slack, clocks, sdc,
+constrained, exceptions, routing, power, ir, lvs, drc and goals. One failed:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 116 s
+           fail slew/func/ss_100C_1v60: 1 pins over; worst load_slew11544/A 1.61 ns (at most 1.5)
+           fail slew/shift/ss_100C_1v60: 1 pins over; worst load_slew11544/A 1.61 ns (at most 1.5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S1
+     - S2
+     - S3
+   * - setup slack (ns)
+     - +0.074
+     - +0.773
+     - +0.211
+   * - hold slack (ns)
+     - +0.139
+     - +0.147
+     - +0.144
+   * - DRC markers (kit deck)
+     - 24
+     - 0
+     - 0
+   * - antenna nets
+     - 0
+     - 1
+     - 0
+   * - slew pins over 1.5 ns
+     - 0
+     - 5
+     - 1
+   * - power on the workload (mW)
+     - 276.0
+     - 277.3
+     - 275.4
+   * - static IR drop
+     - 0.09%
+     - 0.09%
+     - 0.09% (1.6 mV)
+   * - clock skew, port-register skew (ns)
+     - 0.304, 0.176
+     -
+     - 0.314, 0.244
+
+The antenna net of S2 did not recur, with a different placement, so its cause stays unexplained.
+The remaining slew pin is the input of a slew buffer that the repair itself added; it stays in the
+pending list with its figure. The project's flow gate, which extracts with the flow's own rules,
+reads -0.115 ns of setup at func_slow on this layout where sign-off reads +0.211 ns; that item is
+listed too. The SRAM capture skew check passed on this layout at all three corners, with the
+largest lag of a capture register behind its clk1 0.182 ns at the slow corner (limit 0.5 ns).
+
+Not checked here: IR drop with the chip grid feeding the met5 straps only at their ends (sign-off
+feeds every strap along its whole length), and timing with SRAM views other than typical.
