@@ -592,9 +592,10 @@ Floorplan
 ---------
 
 The block is laid out flat, as one sign-off level, so its sign-off timing is the flat timing and
-the whole IR-drop limit of 3% per rail belongs to this level. The figures below come from the
-floorplan of run P3 (first full synthesis, 727,353 um² of standard cells with scan flops, of which
-72,588 um² come from the scan swap).
+the whole IR-drop limit of 3% per rail belongs to this level. The outline below was derived in
+run P3 (first full synthesis, 727,353 um² of standard cells with scan flops, of which 72,588 um²
+came from the scan swap) and stayed the same for the netlist of run S3 (702,051 um² with scan
+flops, measured by the floorplan check), because the macro rows and channels set it.
 
 Outline
 ~~~~~~~
@@ -640,9 +641,10 @@ then moved by 0.35 um toward the band so that the macro's channel pins land on m
 (origins on a 0.68 um grid), which leaves a band of 484.46 um. Halos are 5 um at the macro sides
 and 10 um toward the band.
 
-The starting utilization is 43.4%, not the 58% of the requirements, and this stays open. Each
+The starting utilization is 41.9% for the netlist of run S3 (43.4% in run P3), not the 58% of the
+requirements, and this stays open. Each
 macro with its gap and halos keeps out (416.54 + 10) x (683.1 + 20) = 299,900 um², so twelve keep
-out 3.60 mm² of the 5.28 mm² core and leave 1.68 mm² for 0.727 mm² of cells. At 58% the die
+out 3.60 mm² of the 5.28 mm² core and leave 1.68 mm² for 0.702 mm² of cells. At 58% the die
 would be 2,723 um wide, and the inner channels would shrink to 16 um. A placement at 62% with
 10.3 um channels, noted in the record of runs P1 to P3, failed the channel bound in five channels
 (75 nets against a capacity of 70 to 74), and run P1 showed that 40 um channels with logic in their mouths overflow in the global

@@ -92,3 +92,7 @@ largest lag of a capture register behind its clk1 0.182 ns at the slow corner (l
 
 Not checked here: IR drop with the chip grid feeding the met5 straps only at their ends (sign-off
 feeds every strap along its whole length), and timing with SRAM views other than typical.
+
+At placement (before the clock tree and repairs), run L4 showed a worst setup slack of -0.35 ns
+and hold +0.26 ns with ideal clocks, within 4% of the period; the channel bound passed in all 14
+channels, the tightest being the north centre channel with 288 nets against a cut capacity of 468.
