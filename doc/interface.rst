@@ -7,6 +7,10 @@ Cycles are cycles of ``clk`` unless they are called ring cycles, which are cycle
 ``ring_clk``. Where a figure depends on whether a synchronizer resolves at once, the figure
 without metastability is given first and the other in parentheses.
 
+Revision A and revision B have the same ports, timing and register map. Revision B differs in
+the arithmetic of the update, which the block specification gives, and in one register bit,
+EDGE_REPLICATE (see Beam-edge mode).
+
 Parameters
 ----------
 
@@ -288,7 +292,7 @@ fields.
      - CONTROL
      - W
      - bit 0 COMMIT: writing 1 copies the set into the transfer register and starts its delivery.
-       The register reads 0. Bit 1 is reserved.
+       The register reads 0. Bit 1 is reserved in both revisions.
    * - 0x04
      - STATUS
      - R, bit 1 W1C
@@ -301,7 +305,8 @@ fields.
    * - 0x08
      - GEOMETRY
      - RW
-     - bits 8:0 BEAMS (256), bits 25:16 SAMPLES (512)
+     - bits 8:0 BEAMS (256), bits 25:16 SAMPLES (512). Revision B only: bit 31 EDGE_REPLICATE
+       (0), see Beam-edge mode. In revision A bit 31 reads 0 and ignores writes.
    * - 0x0C
      - RECT_BEAMS
      - RW
@@ -388,6 +393,28 @@ stage 0 applied to a frame when that frame's first sample reaches it. A commit a
 including the window between the two stages' frame starts, therefore changes the frames that
 stage 0 starts afterwards and no other.
 
+Beam-edge mode
+~~~~~~~~~~~~~~
+
+In revision B, GEOMETRY bit 31 (EDGE_REPLICATE) selects the rule for the first and last beam of
+a frame: 0 mirrors the neighbouring beam, as revision A always does, and 1 replicates the edge
+beam. The block specification gives both rules. The bit is written and read with the rest of
+GEOMETRY, and a ring reset clears it to 0.
+
+EDGE_REPLICATE belongs to the configuration set and takes effect exactly as BEAMS and SAMPLES
+do. A write changes only the ring-side register. The COMMIT that follows copies the bit with the
+rest of the set, stage 0 applies it at its next frame start, and stage 1 applies the same value
+when that frame's first sample reaches it. A write without a commit changes no output, and a
+commit while a frame is in the block changes the rule from the next frame that stage 0 starts,
+in both stages. A ring reset clears the register but not the transfer register, the delivered
+set or the applied sets, so the stages keep the rule they have until a later commit is applied.
+A pixel reset leaves the register unchanged.
+
+In revision A, bit 31 of GEOMETRY is not a field. A write with bit 31 set is served like any other
+write: BEAMS and SAMPLES are stored from the same word, bit 31 is dropped, and the request leaves
+with ``done`` set. The bit reads 0 and the windows mirror. Firmware can therefore tell the
+revisions apart by writing GEOMETRY with bit 31 set and reading it back.
+
 Statistics
 ~~~~~~~~~~
 
@@ -469,6 +496,11 @@ Requests that meet
      - applied to the frame after
    * - commit between the two stages' frame starts
      - applied from stage 0's next frame start, and stage 1 follows that frame
+   * - EDGE_REPLICATE changed and committed while a frame is in the block (revision B)
+     - the frame keeps its rule in both stages, and the next frame that stage 0 starts takes the
+       new one
+   * - GEOMETRY written with bit 31 set (revision A)
+     - served, BEAMS and SAMPLES stored, bit 31 reads 0 and the windows mirror
    * - STATS_SEQUENCE read at the ring edge at which a new set arrives
      - the read returns the old count and the old sums, the next STATS_SEQUENCE read the new set
    * - a new set arrives between a STATS_SEQUENCE read and the sum reads

@@ -13,6 +13,11 @@ gives two iterations. Firmware sets the per-iteration speckle scale from statist
 block gathers over a rectangle of its output. Port, protocol and register details are in the
 interface specification.
 
+Two revisions share this specification. Revision A is the frozen design and is described
+throughout. Revision B carries two engineering changes on revision A's routed database, a
+rounding final adder and a selectable beam-edge rule, and differs from revision A only as the
+section Revision B states.
+
 Frames and stream
 -----------------
 
@@ -216,7 +221,8 @@ column as it enters, using that column's centre row r = b-1:
 
 These mirror the neighbouring beam. Column rules act on the assembled 3x3, using the centre
 column c: at c = 0 the left column is replaced by the centre column, and at c = W-1 the right
-column is replaced by the centre column. The sample edges therefore replicate.
+column is replaced by the centre column. The sample edges therefore replicate. Revision B can
+replicate the beam edges too (see Revision B).
 
 Gradients
 ~~~~~~~~~
@@ -234,7 +240,9 @@ Structure tensor
 
 The structure window holds the gradient pairs of rows b-1 (fresh), b-2 and b-3, centre row
 r = b-2. Its row rules act on the pairs before the products: at r = 0 row b-3 is replaced by row
-b-1, and at r = H-1 row b-1 is replaced by row b-3. Column rules are those of the image window.
+b-1, and at r = H-1 row b-1 is replaced by row b-3, which mirrors the neighbouring beam as the
+image window does (revision B can replicate instead, see Revision B). Column rules are those of
+the image window.
 For each of the nine positions the products gx·gx, gx·gy and gy·gy are formed at full precision,
 and J11, J12 and J22 are their sums over the window. J11 and J22 are 34-bit unsigned, J12 is
 35-bit signed.
@@ -321,7 +329,7 @@ tensors is replaced by the centre column.
 The time step register holds T (8 bits, dt = T/256). The stage's final adder forms
 I(0,0)·2^20 + F·T, and the new sample is that sum shifted right by 20 and clamped to
 [0, 65535]. The shift truncates toward minus infinity, which biases the result by half a code per
-iteration.
+iteration. Revision B rounds to nearest instead (see Revision B).
 
 Statistics
 ~~~~~~~~~~
@@ -587,6 +595,207 @@ and ``test_mode`` are 1, and both reset pins stay high, because the reset synchr
 are cleared by the pins and sit in the chains. Every chain is flushed in a gate-level simulation.
 In ``func`` both ``scan_en`` and ``test_mode`` are 0. The RTL reads no ``scan_in`` and ties
 ``scan_out`` low, and the chains are stitched in layout.
+
+Revision B
+----------
+
+Revision B is revision A with two engineering changes: the final adder of each stage rounds to
+nearest, and one configuration bit selects whether the image and structure windows mirror or
+replicate the first and last beam. Both changes are made as patches to a copy of revision A's
+RTL. Ports, pipeline, latency, memories, flow control, clocks, resets and the register map are
+those of revision A, apart from the one register bit below.
+
+Rounding
+~~~~~~~~
+
+The final adder forms the same sum as in revision A, S = I(0,0)·2^20 + F·T, and adds 2^19
+before the shift. The new sample is::
+
+  value = clamp(floor((S + 2^19) / 2^20), 0, 65535)
+
+A result exactly halfway between two codes (S mod 2^20 = 2^19) goes to the upper code. This is
+rounding half up, toward plus infinity, for a positive and a negative F·T alike: I(0,0) + 0.5
+becomes I(0,0) + 1 and I(0,0) - 0.5 becomes I(0,0). The clamp acts on the rounded value. The
+sample saturates at 0 when S < -2^19 and at 65535 when S ≥ 65535·2^20 + 2^19. S = -2^19 rounds to
+0 without saturation, and S = 65535·2^20 + 2^19 rounds to 65536 and saturates at 65535. With
+F·T = 0 (a flat neighbourhood or T = 0) the sample is unchanged, as in revision A. The
+statistics are formed from the rounded samples.
+
+The cases below need only one non-zero tensor entry. With e(0,+1) = ±1, every other a, e and cc
+of the stencil zero, and D = I(+1,+1) - I(-1,+1), the flux is F = P5 = e(0,+1)·D. All cases use
+T = 128, so F = ±4096 gives F·T = ±2^19, an exact half code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - I(0,0)
+     - e(0,+1)
+     - D
+     - F·T
+     - revision A
+     - revision B
+     - rule shown
+   * - 100
+     - +1
+     - 4096
+     - 2^19
+     - 100
+     - 101
+     - positive half code rounds up
+   * - 100
+     - +1
+     - 4095
+     - 2^19 - 128
+     - 100
+     - 100
+     - below half rounds down
+   * - 100
+     - -1
+     - 4096
+     - -2^19
+     - 99
+     - 100
+     - negative half code rounds up
+   * - 100
+     - -1
+     - 4097
+     - -2^19 - 128
+     - 99
+     - 99
+     - beyond half rounds down
+   * - 0
+     - -1
+     - 4096
+     - -2^19
+     - 0
+     - 0
+     - rounds to zero, no saturation
+   * - 0
+     - -1
+     - 4097
+     - -2^19 - 128
+     - 0
+     - 0
+     - saturation at zero
+   * - 65534
+     - +1
+     - 4096
+     - 2^19
+     - 65534
+     - 65535
+     - rounds to full scale, no saturation
+   * - 65535
+     - +1
+     - 4096
+     - 2^19
+     - 65535
+     - 65535
+     - saturation at full scale (65536 before the clamp)
+   * - 65535
+     - +1
+     - 4095
+     - 2^19 - 128
+     - 65535
+     - 65535
+     - full scale kept
+
+Beam edges
+~~~~~~~~~~
+
+Revision B adds the bit EDGE_REPLICATE to the GEOMETRY register (bit 31). With EDGE_REPLICATE
+at 0 both windows mirror the neighbouring beam, exactly as in revision A. At 1 the row rules of
+both windows replace the row outside the frame by the centre row itself, so the first and last
+beam are replicated. The column rules are the same for both values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - centre row
+     - row replaced
+     - by, EDGE_REPLICATE = 0
+     - by, EDGE_REPLICATE = 1
+   * - image
+     - r = b-1 = 0
+     - b-2
+     - b
+     - b-1
+   * - image
+     - r = b-1 = H-1
+     - b
+     - b-2
+     - b-1
+   * - structure
+     - r = b-2 = 0
+     - b-3
+     - b-1
+     - b-2
+   * - structure
+     - r = b-2 = H-1
+     - b-1
+     - b-3
+     - b-2
+
+In beams of the frame, the image window centred on the first beam thus holds beams 1, 0, 1 when
+mirroring and 0, 0, 1 when replicating (oldest row first), and the window centred on the last
+beam holds H-2, H-1, H-2 or H-2, H-1, H-1. The structure window takes the same beams of
+gradient pairs. Mirroring makes gy zero on the first and last beam. Replication gives the
+one-sided difference to the neighbouring beam there instead. Both rules use only rows of the
+current frame, also in the first beams of a frame and in the flush beams.
+
+The update keeps its rule that no flux crosses the first or last beam, for both values of the
+bit. That rule is the boundary condition of the diffusion and not a window multiplexer: its image
+row outside the frame is already the centre row and its tensor row outside the frame is zero.
+The speckle statistic's centre sample and every rule at the first and last sample of a beam are
+unchanged.
+
+EDGE_REPLICATE is a field of the configuration set, like BEAMS and SAMPLES beside it. A commit
+copies it into the transfer register, the handshake delivers it, stage 0 applies it at its next
+frame start and passes it with the frame, and stage 1 uses the value that stage 0 applied to that
+frame. A change therefore applies from a frame start, and one frame is never filtered with both
+rules, in either stage. After ring reset the bit is 0. Revision A has no such bit and always
+mirrors. The interface specification gives what the register does in each revision.
+
+The reference model gives the outputs below for one stage on a 4 x 16 frame in which every sample
+is 3000 except the 16 samples of one edge beam, which are 1000, with T = 255, Qv = 1106 and
+Cc = 64, and its self-test checks them. Every sample of an output beam has the same value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge beam at 1000
+     - revision and bit
+     - output beams 0, 1, 2, 3
+   * - first
+     - A
+     - 2456, 1543, 3000, 3000
+   * - first
+     - B, EDGE_REPLICATE = 0
+     - 2456, 1544, 3000, 3000
+   * - first
+     - B, EDGE_REPLICATE = 1
+     - 2313, 1687, 3000, 3000
+   * - last
+     - A
+     - 3000, 3000, 1543, 2456
+   * - last
+     - B, EDGE_REPLICATE = 0
+     - 3000, 3000, 1544, 2456
+   * - last
+     - B, EDGE_REPLICATE = 1
+     - 3000, 3000, 1687, 2313
+
+Revision B is verified on revision A's cases with EDGE_REPLICATE at 0 and the expected frames of
+revision B, and in addition on:
+
+* every case of the rounding table, at the update,
+* frames with EDGE_REPLICATE at 1 whose first and last beams differ from their neighbours, at the
+  minimum and the maximum frame height,
+* a commit that changes only EDGE_REPLICATE between back-to-back frames, in both directions,
+* such a commit inside the window between the two stages' frame starts, where stage 1 keeps the
+  rule of the frame in flight,
+* a ring reset after a commit with EDGE_REPLICATE at 1, after which the stages keep replicating
+  until a set with the bit at 0 is applied.
 
 Floorplan
 ---------
