@@ -177,10 +177,10 @@ static const struct {
     {"y0", 0, 255}, {"y1", 0, 255}, {"x0", 0, 511}, {"x1", 0, 511},
 };
 
-static void run_case(char **field, const char *outdir)
+/* a B case sets EDGE_REPLICATE, and runs on revision B unless the command names the hardware */
+static void run_case(char **field, const char *outdir, int hardware)
 {
     long v[14];
-    int revision = field[14][0] - 'A';
 
     for (int i = 2; i < 14; i++)
         v[i] = parse_number(field[i], case_fields[i].lo, case_fields[i].hi, case_fields[i].name);
@@ -189,8 +189,14 @@ static void run_case(char **field, const char *outdir)
 
     int H = (int)v[2];
     int W = (int)v[3];
+    int case_b = field[14][0] == 'B';
+    enum osrad_revision revision = hardware >= 0 ? (enum osrad_revision)hardware
+                                   : case_b ? OSRAD_REVISION_B : OSRAD_REVISION_A;
     struct osrad_stage_config cfg0 = {H, W, (int)v[5], (int)v[6], (int)v[9],
-                                      {(int)v[10], (int)v[11], (int)v[12], (int)v[13]}, revision, revision};
+                                      {(int)v[10], (int)v[11], (int)v[12], (int)v[13]}, 0, 0};
+
+    osrad_configure(&cfg0, revision, osrad_geometry_word(H, W, case_b));
+
     struct osrad_stage_config cfg1 = cfg0;
     uint16_t *in = make_image(field[1], H, W, (uint32_t)v[4]);
     uint16_t *out0 = malloc((size_t)H * W * sizeof *out0);
@@ -217,7 +223,7 @@ static void run_case(char **field, const char *outdir)
     free(out1);
 }
 
-static int command_case(const char *file, const char *outdir)
+static int command_case(const char *file, const char *outdir, int hardware)
 {
     enum { MAX_CASES = 1000 };
     static char names[MAX_CASES][64];
@@ -258,7 +264,7 @@ static int command_case(const char *file, const char *outdir)
                 fail("case '%s' appears twice", field[0]);
         if (count == MAX_CASES)
             fail("more than %d cases", MAX_CASES);
-        run_case(field, outdir);
+        run_case(field, outdir, hardware);
         snprintf(names[count], sizeof names[count], "%s", field[0]);
         count++;
     }
@@ -266,7 +272,10 @@ static int command_case(const char *file, const char *outdir)
     location[0] = '\0';
     if (count == 0)
         fail("%s holds no case", file);
-    printf("osrad_model: %d cases written to %s\n", count, outdir);
+    if (hardware >= 0)
+        printf("osrad_model: %d cases of revision %c hardware written to %s\n", count, 'A' + hardware, outdir);
+    else
+        printf("osrad_model: %d cases written to %s\n", count, outdir);
     return 0;
 }
 
@@ -716,13 +725,18 @@ static int command_phantom(char **arg)
 int main(int argc, char **argv)
 {
     if (argc == 4 && strcmp(argv[1], "case") == 0)
-        return command_case(argv[2], argv[3]);
+        return command_case(argv[2], argv[3], -1);
+    if (argc == 6 && strcmp(argv[1], "case") == 0 && strcmp(argv[2], "--revision") == 0) {
+        if (strcmp(argv[3], "A") != 0 && strcmp(argv[3], "B") != 0)
+            fail("hardware revision '%s' is neither A nor B", argv[3]);
+        return command_case(argv[4], argv[5], argv[3][0] - 'A');
+    }
     if (argc == 5 && strcmp(argv[1], "units") == 0)
         return command_units(argv[2], argv[3], argv[4]);
     if (argc == 7 && strcmp(argv[1], "phantom") == 0)
         return command_phantom(argv + 2);
     fprintf(stderr,
-            "usage: osrad_model case FILE OUTDIR\n"
+            "usage: osrad_model case [--revision A|B] FILE OUTDIR\n"
             "       osrad_model units SEED COUNT OUTDIR\n"
             "       osrad_model phantom KIND H W SEED OUT.hex\n");
     return 1;

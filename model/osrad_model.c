@@ -217,6 +217,22 @@ uint16_t osrad_update(uint16_t I[3][3], struct osrad_tensor t[3][3],
     return (uint16_t)clamp(asr(total, 20), 0, 65535);
 }
 
+/* GEOMETRY word and the fields that depend on the revision */
+uint32_t osrad_geometry_word(int H, int W, int edge_replicate)
+{
+    return ((uint32_t)W & 0x3ff) << 16 | ((uint32_t)H & 0x1ff)
+           | (edge_replicate ? OSRAD_GEOMETRY_EDGE_REPLICATE : 0);
+}
+
+/* revision A's register file drops bit 31 of a GEOMETRY write, so its windows always mirror */
+void osrad_configure(struct osrad_stage_config *cfg, enum osrad_revision revision, uint32_t geometry)
+{
+    cfg->H = (int)(geometry & 0x1ff);
+    cfg->W = (int)(geometry >> 16 & 0x3ff);
+    cfg->edge_replicate = revision == OSRAD_REVISION_B && (geometry & OSRAD_GEOMETRY_EDGE_REPLICATE) != 0;
+    cfg->rounding = revision == OSRAD_REVISION_B;
+}
+
 /* statistics */
 void osrad_statistics(const uint16_t *frame, int H, int W, const struct osrad_rect *rect,
                       struct osrad_stats *stats)

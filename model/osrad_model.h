@@ -32,6 +32,18 @@ struct osrad_stage_config {
     int rounding;
 };
 
+/* revision A truncates and has no EDGE_REPLICATE bit, revision B rounds and stores the bit */
+enum osrad_revision {
+    OSRAD_REVISION_A,
+    OSRAD_REVISION_B
+};
+
+/* GEOMETRY register */
+#define OSRAD_GEOMETRY_EDGE_REPLICATE 0x80000000u
+
+uint32_t osrad_geometry_word(int H, int W, int edge_replicate);
+void osrad_configure(struct osrad_stage_config *cfg, enum osrad_revision revision, uint32_t geometry);
+
 /* units */
 void osrad_gradient(uint16_t w[3][3], int32_t *gx, int32_t *gy);
 void osrad_structure(int32_t gx[3][3], int32_t gy[3][3],

@@ -237,6 +237,113 @@ static void test_beam_edges(void)
     }
 }
 
+/* revision B's final adder at exact half codes and both saturations; only e(0,+1) is non-zero,
+   so F = e(0,+1) * (I(+1,+1) - I(-1,+1)), and T = 128 turns F = 4096 or -4096 into a half code */
+static void test_rounding(void)
+{
+    static const struct {
+        const char *what;
+        int centre;
+        int coupling;
+        int difference;
+        int truncated;
+        int rounded;
+    } cases[] = {
+        {"positive half code", 100, 1, 4096, 100, 101},
+        {"below half", 100, 1, 4095, 100, 100},
+        {"negative half code", 100, -1, 4096, 99, 100},
+        {"beyond half", 100, -1, 4097, 99, 99},
+        {"half code at zero", 0, -1, 4096, 0, 0},
+        {"saturation at zero", 0, -1, 4097, 0, 0},
+        {"half code below full scale", 65534, 1, 4096, 65534, 65535},
+        {"saturation at full scale", 65535, 1, 4096, 65535, 65535},
+        {"below half at full scale", 65535, 1, 4095, 65535, 65535},
+        {"whole code", 100, -1, 8192, 99, 99},
+    };
+    uint16_t I[3][3];
+    struct osrad_tensor t[3][3] = {{{0, 0, 0}}};
+    char what[96];
+
+    for (size_t n = 0; n < sizeof cases / sizeof cases[0]; n++) {
+        fill_window(I, (uint16_t)cases[n].centre);
+        I[0][2] = 0;
+        I[2][2] = (uint16_t)cases[n].difference;
+        t[1][2].d12 = cases[n].coupling;
+        snprintf(what, sizeof what, "%s, flux", cases[n].what);
+        check(what, osrad_flux(I, t), (int64_t)cases[n].coupling * cases[n].difference);
+        snprintf(what, sizeof what, "%s, revision A", cases[n].what);
+        check(what, osrad_update(I, t, 128, 0), cases[n].truncated);
+        snprintf(what, sizeof what, "%s, revision B", cases[n].what);
+        check(what, osrad_update(I, t, 128, 1), cases[n].rounded);
+    }
+}
+
+/* the GEOMETRY word as each revision's register file keeps it */
+static void test_geometry(void)
+{
+    struct osrad_stage_config cfg = {0, 0, 0, 0, 0, {0, 0, 0, 0}, 0, 0};
+    uint32_t word = osrad_geometry_word(256, 512, 1);
+    uint32_t unused = 0x7c00fe00u;
+
+    check("geometry word", word, 0x82000100);
+    osrad_configure(&cfg, OSRAD_REVISION_A, word | unused);
+    check("revision A beams", cfg.H, 256);
+    check("revision A samples", cfg.W, 512);
+    check("revision A drops EDGE_REPLICATE", cfg.edge_replicate, 0);
+    check("revision A truncates", cfg.rounding, 0);
+    osrad_configure(&cfg, OSRAD_REVISION_B, word | unused);
+    check("revision B beams", cfg.H, 256);
+    check("revision B samples", cfg.W, 512);
+    check("revision B keeps EDGE_REPLICATE", cfg.edge_replicate, 1);
+    check("revision B rounds", cfg.rounding, 1);
+    osrad_configure(&cfg, OSRAD_REVISION_B, osrad_geometry_word(4, 16, 0));
+    check("revision B smallest beams", cfg.H, 4);
+    check("revision B smallest samples", cfg.W, 16);
+    check("revision B mirrors with the bit clear", cfg.edge_replicate, 0);
+}
+
+/* one edge beam at 1000 in a frame at 3000: every output beam, for each revision and bit */
+static void test_edge_rule(void)
+{
+    enum { H = 4, W = 16 };
+    static const struct {
+        enum osrad_revision revision;
+        int bit;
+        int beams[H];
+    } rules[] = {
+        {OSRAD_REVISION_A, 0, {2456, 1543, 3000, 3000}},
+        {OSRAD_REVISION_A, 1, {2456, 1543, 3000, 3000}},
+        {OSRAD_REVISION_B, 0, {2456, 1544, 3000, 3000}},
+        {OSRAD_REVISION_B, 1, {2313, 1687, 3000, 3000}},
+    };
+    uint16_t in[H * W];
+    uint16_t out[H * W];
+    struct osrad_stats stats;
+    char what[96];
+
+    for (size_t n = 0; n < sizeof rules / sizeof rules[0]; n++) {
+        for (int edge = 0; edge < 2; edge++) {
+            struct osrad_stage_config cfg = {0, 0, 255, 1106, 64, {0, 255, 0, 511}, 0, 0};
+            int edge_row = edge ? H - 1 : 0;
+
+            osrad_configure(&cfg, rules[n].revision, osrad_geometry_word(H, W, rules[n].bit));
+            for (int i = 0; i < H * W; i++)
+                in[i] = i / W == edge_row ? 1000 : 3000;
+            osrad_frame(&cfg, in, out, &stats);
+            for (int y = 0; y < H; y++) {
+                int wrong = 0;
+                int from_edge = edge ? H - 1 - y : y;
+
+                for (int x = 0; x < W; x++)
+                    wrong += out[y * W + x] != rules[n].beams[from_edge];
+                snprintf(what, sizeof what, "revision %c, EDGE_REPLICATE %d, %s beam at 1000, beam %d",
+                         'A' + rules[n].revision, rules[n].bit, edge ? "last" : "first", y);
+                check(what, wrong, 0);
+            }
+        }
+    }
+}
+
 int main(void)
 {
     test_gradient_and_orientation();
@@ -244,6 +351,9 @@ int main(void)
     test_update();
     test_frames();
     test_beam_edges();
+    test_rounding();
+    test_geometry();
+    test_edge_rule();
     printf("osrad_model_test: %d checks, %d failed\n", checks, failures);
     return failures != 0;
 }
