@@ -125,7 +125,7 @@ if {[llength $pins] != $declared} {
   lappend failures "PINS declares $declared pins and holds [llength $pins]"
 }
 
-# edge of each signal shape; supply straps lie over the core
+# edge of each shape, supply strap ends included
 lassign $die die_x1 die_y1 die_x2 die_y2
 proc micron {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
@@ -147,22 +147,17 @@ foreach pin $pins {
     foreach shape $shapes {
       lassign $shape layer box
       lassign [place_box $box $x $y $orient] x1 y1 x2 y2
-      if {$use in {POWER GROUND}} {
-        set edge core
-        set position [expr {($y1 + $y2) / 2.0}]
-      } else {
-        set edges {}
-        if {$x1 == $die_x1} { lappend edges west }
-        if {$x2 == $die_x2} { lappend edges east }
-        if {$y1 == $die_y1} { lappend edges south }
-        if {$y2 == $die_y2} { lappend edges north }
-        if {[llength $edges] != 1} {
-          lappend failures "$name on $layer touches [expr {[llength $edges] ? [join $edges { and }] : {no edge}}] of the outline"
-          continue
-        }
-        set edge [lindex $edges 0]
-        set position [expr {$edge in {north south} ? ($x1 + $x2) / 2.0 : ($y1 + $y2) / 2.0}]
+      set edges {}
+      if {$x1 == $die_x1} { lappend edges west }
+      if {$x2 == $die_x2} { lappend edges east }
+      if {$y1 == $die_y1} { lappend edges south }
+      if {$y2 == $die_y2} { lappend edges north }
+      if {[llength $edges] != 1} {
+        lappend failures "$name on $layer touches [expr {[llength $edges] ? [join $edges { and }] : {no edge}}] of the outline"
+        continue
       }
+      set edge [lindex $edges 0]
+      set position [expr {$edge in {north south} ? ($x1 + $x2) / 2.0 : ($y1 + $y2) / 2.0}]
       lappend rows [list $name [string tolower $direction] [string tolower $use] $edge $position $layer $x1 $y1 $x2 $y2]
     }
   }
@@ -175,11 +170,11 @@ if {[llength $failures]} {
 }
 
 # positions from the south-west corner of the outline, west to east along the north and south edges and
-# south to north along the others and over the core
+# south to north along the others
 set table [open $csv_file w]
 puts $table "pin,direction,use,edge,order,position_um,layer,x1_um,y1_um,x2_um,y2_um"
 set summary {}
-foreach edge {north east south west core} {
+foreach edge {north east south west} {
   set order 0
   foreach row [lsort -real -index 4 [lsearch -all -inline -index 3 $rows $edge]] {
     lassign $row name direction use edge position layer x1 y1 x2 y2
