@@ -154,3 +154,23 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
      - medium
      - The update keeps its own copy of the time step beside the multiplier.
      - placement timing of the next run. Not recorded in a run yet.
+   * - B7
+     - Mutant 104 of the sign-off mutation check removes the reset of stage 0's statistics flag
+       ``closing`` and survives every bench run. It differs from the design only when the pixel
+       reset ends before the statistics clock has passed an edge. The flag is then still set, and
+       stage 0 sends after the reset the statistics set that the design drops.
+     - low
+     - None, and no test can catch it. The internal pixel reset ends only at the second ``clk``
+       edge after the pin rises, and the clock gates are forced open while it is asserted, so the
+       flag takes ``valid & complete`` at two or more edges in reset. Both are reset tags and read
+       0 in reset, so the flag is 0 at the release in the design and the mutant alike. Only
+       ``test_mode`` can end the internal reset without an edge, and the block specification
+       (Clocks and resets, Test) holds it at 0 in ``func`` and allows it only with both reset
+       pins high. The mutant stays a survivor (19 of 20 control mutants caught).
+     - bench run ``resets`` (seeds 1 and 2). Its half-cycle sweep asserts the pixel reset twice
+       per seed while the flag is set. A probe copy of the statistics unit, which kept the flag
+       with and without reset side by side, found both equal at every release of the internal
+       reset, and the run passed on the mutant. With ``test_mode`` raised 50 ps after each reset
+       of that sweep (seed 1), outside the specification, the run failed on the mutant
+       (STATS_SEQUENCE0 rose after the reset) and passed on the design. Mutation check at commit
+       ff59b31: survivor.
