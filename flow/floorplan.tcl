@@ -44,17 +44,6 @@ set a $aspect_ratio
 set die_height [expr {($m * (1 + $a) + sqrt($m * $m * (1 + $a) ** 2 - $a * (4 * $m * $m - $core_needed))) / $a}]
 set die_width [expr {$a * $die_height}]
 
-# six macros and seven channels a row
-set columns [expr {[llength $macros] / 2}]
-set width_floor [expr {$columns * $macro_width + 2 * $end_channel + $centre_channel \
-  + ($columns - 2) * $inner_channel_min + 2 * $m}]
-if {$die_width < $width_floor} {
-  puts [format "outline: %.1f um wide at %.0f%% leaves inner channels under %.1f um, widened to %.1f um" \
-    $die_width [expr {100 * $starting_utilization}] $inner_channel_min $width_floor]
-  set die_width $width_floor
-  set die_height [expr {$die_width / $aspect_ratio}]
-}
-
 foreach lib [$db getLibs] {
   set site_object [$lib findSite $site]
   if {$site_object ne "NULL"} {
@@ -70,14 +59,11 @@ set core_height [expr {$row_height * round(($die_height - 2 * $margin_y) / $row_
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set free_area [expr {$core_width * $core_height - [llength $macros] * $keepout_area}]
-set inner_channel [expr {($core_width - $columns * $macro_width - 2 * $end_channel - $centre_channel) \
-  / ($columns - 2)}]
 set band_height [expr {$core_height - 2 * ($macro_height + $macro_edge_gap)}]
 puts [format "die %.2f x %.2f um (aspect %.3f), core %.2f x %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
 puts [format "free core %.0f um2, starting utilization %.1f%%" $free_area [expr {100 * $cell_area / $free_area}]]
-puts [format "channels: end %.1f, inner %.2f, centre %.1f um; band %.2f um tall" \
-  $end_channel $inner_channel $centre_channel $band_height]
+puts [format "band %.2f um tall" $band_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
@@ -101,16 +87,50 @@ set north_y [expr {$macro_y_offset + $macro_y_pitch * floor(($north_y - $macro_y
 set south_y [expr {$core_y0 + $macro_edge_gap}]
 set south_y [expr {$macro_y_offset + $macro_y_pitch * ceil(($south_y - $macro_y_offset) / $macro_y_pitch)}]
 
-set column_x {}
-set x [expr {$core_x0 + $end_channel}]
-for {set column 0} {$column < $columns} {incr column} {
-  lappend column_x [expr {$site_width * round(($x - $core_x0) / $site_width) + $core_x0}]
-  set x [expr {$x + $macro_width}]
-  if {$column == $columns / 2 - 1} {
-    set x [expr {$x + $centre_channel}]
-  } else {
-    set x [expr {$x + $inner_channel}]
+# each row's free width is shared among its seven channels in proportion to the nets through each
+# channel's mouth, at one density of nets per um for the row. The end channels also route over the die
+# margin beside them, so that margin counts toward their share.
+set columns [expr {[llength $macros] / 2}]
+set free_width [expr {$core_width - $columns * $macro_width}]
+foreach row {north south} {
+  set nets [tcl::mathop::+ {*}$channel_nets($row)]
+  set density [expr {$nets / ($free_width + 2 * $margin_x)}]
+  set widths {}
+  set last [expr {[llength $channel_nets($row)] - 1}]
+  set i 0
+  foreach count $channel_nets($row) {
+    set width [expr {$count / $density}]
+    if {$i == 0 || $i == $last} {
+      set width [expr {max($end_channel_min, $width - $margin_x)}]
+    }
+    lappend widths $width
+    incr i
   }
+  set centre [expr {$last / 2}]
+  if {[lindex $widths $centre] < $centre_channel_min($row)} {
+    # the centre channel's floor comes out of the inner channels in proportion
+    set shortfall [expr {$centre_channel_min($row) - [lindex $widths $centre]}]
+    set inner [expr {[tcl::mathop::+ {*}[lrange $widths 1 end-1]] - [lindex $widths $centre]}]
+    set scaled {}
+    set i 0
+    foreach width $widths {
+      if {$i > 0 && $i < $last && $i != $centre} {
+        set width [expr {$width - $shortfall * $width / $inner}]
+      } elseif {$i == $centre} {
+        set width $centre_channel_min($row)
+      }
+      lappend scaled $width
+      incr i
+    }
+    set widths $scaled
+  }
+  set x [expr {$core_x0 + [lindex $widths 0]}]
+  set column_x($row) {}
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend column_x($row) [expr {$site_width * round(($x - $core_x0) / $site_width) + $core_x0}]
+    set x [expr {$x + $macro_width + [lindex $widths $column+1]}]
+  }
+  puts [format "%s channels at %.2f nets per um: %s um" $row $density [join [lmap width $widths {format %.1f $width}] { }]]
 }
 
 foreach inst $macros {
@@ -120,13 +140,14 @@ foreach inst $macros {
   }
   set row [expr {[lsearch $macro_slots(north) $role] >= 0 ? "north" : "south"}]
   set column [expr {$stage * 3 + [lsearch $macro_slots($row) $role]}]
-  set x [lindex $column_x $column]
+  set x [lindex $column_x($row) $column]
   set y [expr {$row eq "north" ? $north_y : $south_y}]
-  $inst setOrient $macro_orient($row)
+  set orient [lindex $macro_orient($row) $column]
+  $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  puts [format "%-28s %s column %d  %s  (%.3f %.3f) (%.3f %.3f)" $name $row $column $macro_orient($row) \
+  puts [format "%-28s %s column %d  %s  (%.3f %.3f) (%.3f %.3f)" $name $row $column $orient \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
@@ -136,22 +157,28 @@ tapcell -distance $tap_distance -tapcell_master $tap_master \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # channels keep most logic out and leave their mouths to the wires
-set edges [list $core_x0]
-foreach x $column_x {
-  lappend edges $x [expr {$x + $macro_width}]
-}
-lappend edges [expr {[$core xMax] / double($dbu)}]
 set band_y0 [expr {$south_y + $macro_height}]
 set band_y1 $north_y
-set channel 0
-foreach {x0 x1} $edges {
-  create_blockage -region [list $x0 $core_y0 $x1 [expr {$band_y0 - $mouth_depth}]] -max_density $channel_density
-  create_blockage -region [list $x0 [expr {$band_y0 - $mouth_depth}] $x1 $band_y0] -soft
-  create_blockage -region [list $x0 $band_y1 $x1 [expr {$band_y1 + $mouth_depth}]] -soft
-  if {$channel != $columns / 2} {
-    create_blockage -region [list $x0 [expr {$band_y1 + $mouth_depth}] $x1 $core_y1] -max_density $channel_density
+set ring_channels [list [expr {$columns / 2 - 1}] [expr {$columns / 2 + 1}]]
+foreach row {south north} {
+  set edges [list $core_x0]
+  foreach x $column_x($row) {
+    lappend edges $x [expr {$x + $macro_width}]
   }
-  incr channel
+  lappend edges [expr {[$core xMax] / double($dbu)}]
+  set channel 0
+  foreach {x0 x1} $edges {
+    if {$row eq "south"} {
+      create_blockage -region [list $x0 $core_y0 $x1 [expr {$band_y0 - $mouth_depth}]] -max_density $channel_density
+      create_blockage -region [list $x0 [expr {$band_y0 - $mouth_depth}] $x1 $band_y0] -soft
+    } else {
+      create_blockage -region [list $x0 $band_y1 $x1 [expr {$band_y1 + $mouth_depth}]] -soft
+      if {$channel ni $ring_channels} {
+        create_blockage -region [list $x0 [expr {$band_y1 + $mouth_depth}] $x1 $core_y1] -max_density $channel_density
+      }
+    }
+    incr channel
+  }
 }
 
 write_db $pnr_dir/1_floorplan.odb

@@ -29,8 +29,13 @@ foreach inst [$block getInsts] {
 set north [lsort -real -index 0 $north]
 set south [lsort -real -index 0 $south]
 set middle [expr {[llength $north] / 2}]
-set north_channel [list [lindex $north $middle-1 1] [lindex $north $middle 0]]
-set south_channel [list [lindex $south $middle-1 1] [lindex $south $middle 0]]
+proc channel {row index} {
+  return [list [lindex $row $index-1 1] [lindex $row $index 0]]
+}
+set north_channel [channel $north $middle]
+set south_channel [channel $south $middle]
+set ring_in_channel [channel $north [expr {$middle - 1}]]
+set ring_out_channel [channel $north [expr {$middle + 1}]]
 set band_y0 [lindex $south 0 3]
 set band_y1 [lindex $north 0 2]
 puts [format "north centre channel %.2f to %.2f um, south centre channel %.2f to %.2f um, band %.2f to %.2f um" \
@@ -89,15 +94,20 @@ set band_middle [expr {($band_y0 + $band_y1) / 2}]
 pin_row [ports {s_axis_tdata.*} s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tready] west $band_middle
 pin_row [ports {m_axis_tdata.*} m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tready] east $band_middle
 
-# ring pins in the north centre channel, requests in on the west half and out on the east half
+# ring requests in through the north channel west of the centre and out through the one east of it,
+# and the ring clock and reset in the centre channel between them
 set ring_in [ports ring_in_ready ring_in_valid ring_in_write ring_in_done {ring_in_addr.*} {ring_in_data.*}]
 set ring_out [ports ring_out_valid ring_out_write ring_out_done {ring_out_addr.*} {ring_out_data.*}]
-set north_middle [expr {([lindex $north_channel 0] + [lindex $north_channel 1]) / 2}]
-pin_row [concat [lreverse $ring_in] [ports ring_clk ring_rst_n] $ring_out] north $north_middle
+proc middle_of {channel} {
+  return [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+}
+pin_row [lreverse $ring_in] north [middle_of $ring_in_channel]
+pin_row [ports ring_clk ring_rst_n] north [middle_of $north_channel]
+pin_row $ring_out north [middle_of $ring_out_channel]
 
 # clock, reset and test pins in the south centre channel
-set south_middle [expr {([lindex $south_channel 0] + [lindex $south_channel 1]) / 2}]
-pin_row [concat [ports {scan_in.*}] [ports rst_n scan_en clk test_mode] [ports {scan_out.*}]] south $south_middle
+pin_row [concat [ports {scan_in.*}] [ports rst_n scan_en clk test_mode] [ports {scan_out.*}]] south \
+  [middle_of $south_channel]
 
 # every port placed
 foreach bterm [$block getBTerms] {
@@ -116,28 +126,31 @@ proc register_at {net pin} {
   }
   return NULL
 }
-set port_registers {}
-foreach name [concat $ring_in $ring_out] {
-  set net [[$block findBTerm $name] getNet]
-  set register [register_at $net [expr {[string match ring_in_* $name] && $name ne "ring_in_ready" ? "D" : "Q"}]]
-  if {$register eq "NULL"} {
-    error "port $name has no port register"
+foreach {direction channel} [list in $ring_in_channel out $ring_out_channel] {
+  set port_registers {}
+  foreach name [set ring_$direction] {
+    set net [[$block findBTerm $name] getNet]
+    set register [register_at $net [expr {$direction eq "in" && $name ne "ring_in_ready" ? "D" : "Q"}]]
+    if {$register eq "NULL"} {
+      error "port $name has no port register"
+    }
+    lappend port_registers $register
   }
-  lappend port_registers $register
+  set fence_x0 [expr {[lindex $channel 0] + $macro_halo_x}]
+  set fence_x1 [expr {[lindex $channel 1] - $macro_halo_x}]
+  set fence_y0 [expr {$core_y1 - $port_fence_depth}]
+  set region [odb::dbRegion_create $block ring_${direction}_ports]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+    [expr {round($fence_x1 * $dbu)}] [$core yMax]
+  set group [odb::dbGroup_create $region ring_${direction}_ports]
+  foreach register $port_registers {
+    $group addInst $register
+  }
+  create_blockage -region [list [lindex $channel 0] $band_y1 [lindex $channel 1] $fence_y0] -soft
+  puts [format "%d ring port registers fenced in the north channel at %.1f um, above %.1f um" \
+    [llength $port_registers] [middle_of $channel] $fence_y0]
 }
-set fence_x0 [expr {[lindex $north_channel 0] + $macro_halo_x}]
-set fence_x1 [expr {[lindex $north_channel 1] - $macro_halo_x}]
-set fence_y0 [expr {$core_y1 - $port_fence_depth}]
-set region [odb::dbRegion_create $block ring_ports]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
-  [expr {round($fence_x1 * $dbu)}] [$core yMax]
-set group [odb::dbGroup_create $region ring_ports]
-foreach register $port_registers {
-  $group addInst $register
-}
-create_blockage -region [list [lindex $north_channel 0] $band_y1 [lindex $north_channel 1] $fence_y0] -soft
-puts "[llength $port_registers] ring port registers fenced in the north centre channel above $fence_y0 um"
 
 write_db $pnr_dir/3_pins.odb
 write_def $pnr_dir/3_pins.def

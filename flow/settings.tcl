@@ -24,17 +24,24 @@ set starting_utilization 0.58
 set aspect_ratio 1.5
 set core_margin 10.0
 set macro_edge_gap 10.0
-set end_channel 30.0
-set centre_channel 80.0
-set inner_channel_min 45.0
+# nets through each channel's mouth, west to east, counted on the placement of run S3 with the east end
+# macros turned to face the die edge; they share out a row's free width. The north channels beside the
+# centre also carry the ring pins, requests in on the west and out on the east.
+set channel_nets(north) {36 79 132 80 133 76 36}
+set channel_nets(south) {38 79 90 79 88 80 36}
+set end_channel_min 2.0
+set channel_density_max 2.75
+set centre_channel_min(north) 20.0
+set centre_channel_min(south) 20.0
 set macro_halo_x 5.0
 set macro_halo_y 10.0
 set mouth_depth 40.0
 set channel_density 0.3
 
-# north row: write port controls face south; south row: they face north
-set macro_orient(north) MXR90
-set macro_orient(south) R270
+# write port controls face the band, read controls the core edge; write data faces west and read data
+# east, but for the east end macros, whose write data faces the die edge
+set macro_orient(north) {MXR90 MXR90 MXR90 MXR90 MXR90 R90}
+set macro_orient(south) {R270 R270 R270 R270 R270 MYR90}
 
 # macro slots of each stage, west to east
 set macro_slots(north) {u_img0 u_grad_b u_tensor_a}

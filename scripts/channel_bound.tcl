@@ -50,6 +50,7 @@ foreach inst [$block getInsts] {
   }
 }
 set channels {}
+set rows_parts {}
 foreach row {south north} {
   set boxes {}
   foreach inst $macros {
@@ -72,6 +73,7 @@ foreach row {south north} {
     set west $east
     incr index
   }
+  lappend rows_parts [list "$row row" [$die xMin] [$die xMax] $y0 $y1]
 }
 
 # gcells of each channel: across, every gcell that the channel reaches into, since a gcell that a
@@ -102,6 +104,21 @@ set spans {}
 foreach channel $channels {
   lassign $channel name x0 x1 y0 y1
   lappend spans [concat [gcell_span $x0 $x1 $lines_x 1] [gcell_span $y0 $y1 $lines_y 0]]
+}
+
+# a whole macro row with its channels and its strip to the core edge is one part as well, so that its
+# only cut is the line between the row and the band, which every net from the row's pins or cells to the
+# band must cross
+foreach part $rows_parts {
+  lassign $part name x0 x1 y0 y1
+  lassign [gcell_span $y0 $y1 $lines_y 0] j0 j1
+  if {[string match north* $name]} {
+    set j1 [expr {$rows - 1}]
+  } else {
+    set j0 0
+  }
+  lappend channels [list $name $x0 $x1 $y0 $y1 "core edge" band]
+  lappend spans [list 0 [expr {$columns - 1}] $j0 $j1]
 }
 
 # capacity of the cut: edges that leave the channel's gcells, on every signal layer

@@ -105,7 +105,6 @@ if {$::env(CHECK_PART) eq "netlist"} {
     set expected_row [expr {[lsearch $macro_slots(north) $role] >= 0 ? "north" : "south"}]
     set name [$inst getName]
     verdict [expr {$row eq $expected_row}] macro_row "$name in the $row row"
-    verdict [expr {[$inst getOrient] eq $macro_orient($row)}] macro_orientation "$name [$inst getOrient]"
     verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] macro_fixed "$name [$inst getPlacementStatus]"
 
     # write port controls face the band, data pins face the channels, read controls face the core edge
@@ -131,6 +130,8 @@ if {$::env(CHECK_PART) eq "netlist"} {
       regexp {u_stage(\d+)\W.*(u_img0|u_img1|u_grad_a|u_grad_b|u_tensor_a|u_tensor_b)\W} [$inst getName] -> stage role
       set expected [expr {$stage * 3 + [lsearch $macro_slots($row) $role]}]
       verdict [expr {$column == $expected}] macro_slot "[$inst getName] in $row column $column"
+      verdict [expr {[$inst getOrient] eq [lindex $macro_orient($row) $column]}] macro_orientation \
+        "[$inst getName] [$inst getOrient]"
       incr column
     }
   }
@@ -146,17 +147,15 @@ if {$::env(CHECK_PART) eq "netlist"} {
       lappend gaps [microns [expr {[[lindex $boxes $i] xMin] - [[lindex $boxes $i-1] xMax]}]]
     }
     lappend gaps [microns [expr {[$core xMax] - [[lindex $boxes end] xMax]}]]
-    set count [llength $gaps]
+    # every channel carries its nets at no more than the density that routed, the end channels with the
+    # die margin beside them
+    set last [expr {[llength $gaps] - 1}]
     set i 0
-    foreach gap $gaps {
-      if {$i == 0 || $i == $count - 1} {
-        set minimum $end_channel
-      } elseif {$i == $count / 2} {
-        set minimum $centre_channel
-      } else {
-        set minimum $inner_channel_min
-      }
-      verdict [expr {$gap >= $minimum - $size_tolerance}] channel_width [format "%s channel %d %.2f um, at least %.1f" $row $i $gap $minimum]
+    foreach gap $gaps nets $channel_nets($row) {
+      set width [expr {$i == 0 || $i == $last ? $gap + [microns [$core xMin]] : $gap}]
+      set density [expr {$nets / $width}]
+      verdict [expr {$density <= $channel_density_max}] channel_width \
+        [format "%s channel %d %.2f um, %d nets at %.2f per um, at most %.2f" $row $i $gap $nets $density $channel_density_max]
       incr i
     }
     foreach box $boxes {
@@ -198,12 +197,18 @@ if {$::env(CHECK_PART) eq "netlist"} {
       [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}]]
     return [lindex {west east south north} [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]]
   }
-  set north_boxes {}
-  foreach entry [lsort -integer -index 0 $rows(north)] {
-    lappend north_boxes [[lindex $entry 1] getBBox]
+  foreach row {north south} {
+    set boxes($row) {}
+    foreach entry [lsort -integer -index 0 $rows($row)] {
+      lappend boxes($row) [[lindex $entry 1] getBBox]
+    }
   }
-  set centre_x0 [[lindex $north_boxes 2] xMax]
-  set centre_x1 [[lindex $north_boxes 3] xMin]
+  proc inside_channel {box row index} {
+    set x0 [[lindex $::boxes($row) $index-1] xMax]
+    set x1 [[lindex $::boxes($row) $index] xMin]
+    return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1}]
+  }
+  set middle [expr {[llength $boxes(north)] / 2}]
   set wrong {}
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -212,12 +217,13 @@ if {$::env(CHECK_PART) eq "netlist"} {
     set name [$bterm getName]
     set edge [pin_edge $bterm]
     set box [$bterm getBBox]
-    set in_centre [expr {[$box xMin] >= $centre_x0 && [$box xMax] <= $centre_x1}]
     switch -glob $name {
       s_axis_* {set ok [expr {$edge eq "west"}]}
       m_axis_* {set ok [expr {$edge eq "east"}]}
-      ring_* {set ok [expr {$edge eq "north" && $in_centre}]}
-      default {set ok [expr {$edge eq "south" && $in_centre}]}
+      ring_in_* {set ok [expr {$edge eq "north" && [inside_channel $box north [expr {$middle - 1}]]}]}
+      ring_out_* {set ok [expr {$edge eq "north" && [inside_channel $box north [expr {$middle + 1}]]}]}
+      ring_* {set ok [expr {$edge eq "north" && [inside_channel $box north $middle]}]}
+      default {set ok [expr {$edge eq "south" && [inside_channel $box south $middle]}]}
     }
     foreach pin [$bterm getBPins] {
       foreach pin_box [$pin getBoxes] {
