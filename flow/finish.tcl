@@ -55,6 +55,7 @@ write_verilog -include_pwr_gnd $final_dir/osrad_fill.v
 write_verilog -remove_cells [concat $fill_cells $tap_master] $final_dir/osrad.v
 
 # extracted timing; the typical corner gives the clock slew
+set_cut_resistance
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 foreach {corner rc} {slow max typical nom fast min} {
   extract_parasitics -ext_model_file $rules.$rc.calibre

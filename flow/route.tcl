@@ -70,6 +70,7 @@ write_def $pnr_dir/8_route.def
 # timing on extracted wires, slow corner with the maximum rules and fast with the minimum
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 proc extract_corners {} {
+  set_cut_resistance
   foreach {corner rc} {slow max fast min} {
     extract_parasitics -ext_model_file $::rules.$rc.calibre
     write_spef $::pnr_dir/8_route_$corner.spef

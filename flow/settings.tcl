@@ -95,6 +95,15 @@ set spare_sites {
 }
 set tie_master sky130_fd_sc_hd__conb_1
 
+# resistance of one cut in ohms, from the extract section of the kit's Magic technology, as sign-off
+# extracts; the technology LEF gives none, which left the flow's own extraction apart from sign-off's
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+proc set_cut_resistance {} {
+  dict for {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # views of one stage's database
 proc load_views {} {
   read_liberty $::slow_lib

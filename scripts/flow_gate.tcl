@@ -209,6 +209,7 @@ verdict router_drc [expr {$marker_count == 0}] "$marker_count violations in a ch
 # extracted wires, the slow corner on the maximum rules and the fast one on the minimum
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set error [catch {
+  set_cut_resistance
   foreach {corner rc} {slow max fast min} {
     extract_parasitics -ext_model_file $rules.$rc.calibre
     write_spef $gate_dir/$corner.spef
