@@ -110,7 +110,21 @@ experiment on a scratch copy of the routing stage with eight rounds (not committ
 brought the flow's own slew margin to +5% and load margin to +54% after round 6. The routing
 stage's repair is outside this change, and the pending list has no row for the capacitance item.
 
-Both runs used the outline and channels of run S3, not the smaller outline that the floorplan is
-moving to. The grid finds the rows, the band and the die by query, and it builds without a message
-on the floorplan under work, but no drop has been measured there. Sign-off's lvs, antenna and
-timing checks were not run on G1a or G1b, and neither was a whole sign-off.
+Runs G1a and G1b used the outline and channels of run S3. Commit af55fad then laid out the
+4.90 mm² outline (2,710.78 x 1,806.08 um, band 398 um) with the grid of commit 87ceaec unchanged,
+which finds the rows, the band and the die by query. Run G1c built that commit the same way, and
+the grid came out with 12 straps of ``VPWR`` and 11 of ``VGND``, without a message:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 576 s
+           note: static, with ideal supplies: VGND over its 22 pin shapes on met5; VPWR over its 24 pin shapes on met5
+   drop/VGND  0.50972 % (at most 3), 9.18 mV at clkbuf_leaf_2_u_stage0__0714_ (1350.1, 1441.6)
+   drop/VPWR  0.46306 % (at most 3), 8.33 mV at rebuffer1508 (882.97, 1417.12)
+   FAIL  electrical   17 of 19 items passed, 112 s
+           fail slew/func/ss_100C_1v60: 1 pins over; worst g_stage1.u_stage1/u_img1/u_macro/din0[2] 1.532 ns (at most 1.5)
+
+The total power was 277 mW and the average drop 5.21 mV (``VPWR``) and 5.81 mV (``VGND``). The
+one slew of G1c falls under the pending slew row. Sign-off's grid, routing and DRC checks were not
+run on G1c, and sign-off's lvs, antenna and timing checks were run on none of the three layouts,
+nor was a whole sign-off.
