@@ -16,6 +16,7 @@ include flow/back.mk
 include flow/handoff.mk
 include scripts/scan.mk
 include scripts/ci.mk
+include eco/eco.mk
 
 # every testbench under tests/units has its rule unit-NAME
 UNIT_RULES = $(patsubst tests/units/osrad_%_tb.sv,unit-%,$(wildcard tests/units/osrad_*_tb.sv))
