@@ -69,7 +69,7 @@ Pins
 The pin order is generated from the final DEF and is not kept in this document. ``make handoff``
 runs ``scripts/pin_order.tcl``, which writes ``osrad_pins.csv`` with one row for each pin shape.
 The script fails if the DEF's pin count disagrees with its pins, if a pin is not placed, or if a
-signal pin touches no edge or more than one edge of the outline.
+pin shape touches no edge or more than one edge of the outline.
 
 .. list-table::
    :header-rows: 1
@@ -80,13 +80,12 @@ signal pin touches no edge or more than one edge of the outline.
      - port name with its bit, ``input``, ``output`` or ``inout``, and ``signal``, ``power`` or
        ``ground``
    * - ``edge``
-     - ``north``, ``east``, ``south`` or ``west``, or ``core`` for a supply strap
+     - ``north``, ``east``, ``south`` or ``west``
    * - ``order``
      - position in the order along the edge, counted west to east on the north and south edges and
-       south to north on the east and west edges and over the core
+       south to north on the east and west edges
    * - ``position_um``
-     - centre of the shape along its edge (for a supply strap, its centre in y), from the outline's
-       south-west corner
+     - centre of the shape along its edge, from the outline's south-west corner
    * - ``layer``
      - metal layer of the shape
    * - ``x1_um``, ``y1_um``, ``x2_um``, ``y2_um``
@@ -99,28 +98,28 @@ of the north and south edges. The specification's Pins table gives each group's 
 Supplies
 --------
 
-The block has two supply pins, ``VPWR`` (power) and ``VGND`` (ground). The SRAMs' own ``vccd1``
-and ``vssd1`` are joined to them inside the block. Both pins consist of met5 straps, 1.6 um wide,
-that run west to east across the whole core and end at the core boundary, one core margin inside
-the outline at the west and east edges. There is one pair of straps on the supply bars along each
-long edge of each SRAM row and a strap of each net in turn at the band's pitch (the specification's
-Power grid section). The met4 straps and met1 rails inside the block are not pins.
+The block has two supply pins, ``VPWR`` (power) and ``VGND`` (ground). The SRAMs' own ``vccd1`` and
+``vssd1`` are joined to them inside the block. The block's power grid ends in met5 straps that run
+west to east across the whole die, and each pin shape is the end of one strap at the west or east
+die edge, 1.6 um deep and as wide as its strap. The pin order lists every shape with its edge,
+height and width. Both edges carry the same straps at the same heights, 11 of ``VGND`` and 12 of
+``VPWR`` on the 4.90 mm² outline, from 10 um to 33 um wide. The rest of the grid (the met5 straps
+inside the outline, the met4 straps and the met1 rails) is not part of the pins, and the abstract
+closes met1 to met5 over the interior, so no chip wire may cross the block.
 
-Because met5 is the PDK's top metal and the block's own straps cross the whole block, the chip
-lays no straps of its own over it. The chip grid joins the block at the west and east edges
-instead. Each block strap is continued at its own height and width from the end of its pin shape
-to the chip's grid beside the block, for example met4 straps of the right net along both edges,
-joined to the continuation by met4 to met5 vias. The chip connects its supply nets to the
-instance's ``VPWR`` and ``VGND`` pins by name, whatever it calls them (``vccd1`` and ``vssd1``,
-say). The abstract closes met1 to met5 over the interior, so no chip wire may cross the block.
+met5 is the PDK's top metal and the block's straps cover the die, so the chip joins the grid only
+at the strap ends. Each strap is continued outside the block at its own height and width, from the
+edge of its pin shape to the chip's grid beside the block, for example met4 straps of the right net
+along both edges, joined to the continuations by met4 to met5 vias. Every strap must be fed at both
+of its ends, since the block's drop is measured that way. The chip connects its supply nets to the
+instance's ``VPWR`` and ``VGND`` pins by name, whatever it calls them (``vccd1`` and ``vssd1``, say).
 
-The requirements limit the static drop to 3% of the supply per rail. The block's share is the
-whole 3%, measured from its pins, and the drop in the chip's grid up to the block's pins comes on
-top of it, so the chip must budget its own part separately. The block's figure feeds each strap
-over its whole length, as if the chip could reach it everywhere. At the chip the straps are fed only
-at their ends, so the drop along the block's straps from the edges toward the middle is not in that
-figure. No run has recorded the block's drop with its straps fed at their ends yet. Each SRAM is
-taken at 6 mW, as the requirements assume.
+The requirements limit the static drop to 3% of the supply per rail. The block's drop is measured
+from its pin shapes, each held ideal, with each SRAM taken at 6 mW as the requirements assume. It is
+0.46% on ``VPWR`` and 0.51% on ``VGND`` on the 4.90 mm² outline (run G1c). The drop in the chip's
+grid up to the pins and along the continuations comes on top of it, so the chip must budget its own
+part within the remaining share. A strap fed at one end only drops four times as much along the
+block as one fed at both.
 
 Clocks, resets and test pins
 ----------------------------

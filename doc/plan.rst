@@ -801,73 +801,112 @@ Floorplan
 ---------
 
 The block is laid out flat, as one sign-off level, so its sign-off timing is the flat timing and
-the whole IR-drop limit of 3% per rail belongs to this level. The outline below was derived in
-run P3 (first full synthesis, 727,353 um² of standard cells with scan flops, of which 72,588 um²
-came from the scan swap) and stayed the same for the netlist of run S3 (702,051 um² with scan
-flops, measured by the floorplan check), because the macro rows and channels set it.
+the whole IR-drop limit of 3% per rail belongs to this level. The outline is fixed by the
+requirements' 58% starting utilization for the netlist at RTL freeze (702,051 um² of standard
+cells with scan flops, measured by the floorplan check), and the channels between the macros are
+sized from the nets that must cross them inside that outline.
 
 Outline
 ~~~~~~~
 
+Each macro with its 10 um gap to the core edge and its halos (5 um at the sides, 10 um toward the
+band) keeps out (416.54 + 10) x (683.1 + 20) = 299,900 um², so twelve keep out 3.60 mm². At 58%
+the cells need 702,051 / 0.58 = 1.21 mm² beside them, so the core needs 4.81 mm². With aspect 1.5
+and a core margin of 10 um the die is 2,710.9 x 1,807.2 um. Snapped to 5,849 sites of 0.46 um and
+656 rows of 2.72 um, the core is 2,690.54 x 1,784.32 um and the die 2,710.78 x 1,806.08 um
+(4.896 mm², aspect 1.501). The free core is 1,201,981 um², so the starting utilization is 58.4%.
+
 The SRAMs stand in two rows of six along the north and south core edges. Each is turned a quarter
 turn, so that its long edges carry the write data on one side and the read data on the other and
 face the vertical channels between macros, and its write controls face the logic band. A turned
-macro is 416.54 um wide and 683.1 um tall. The width follows from the row.
+macro is 416.54 um wide and 683.1 um tall, so six take 2,499.24 um of each row and leave 191.30 um
+for its seven channels. Each row keeps a gap of 10 um to its core edge for ``csb1`` and ``addr1``,
+which face that edge. The band between the rows is 1,784.32 - 2 x (683.1 + 10) = 398.12 um tall.
+Each row is moved by up to 0.68 um toward the band so that the macros' channel pins land on met3
+tracks, which leaves a band of 397.42 um (704.33 um to 1,101.75 um).
+
+Channels
+~~~~~~~~
+
+Every pin on a macro's long edge is reached only through the channel beside it, and every net
+from a channel to the band crosses the channel's mouth on the vertical layers (met2 and met4,
+3.26 tracks per um before the grid's met4 straps). The number of such nets was counted for each
+channel on the placement of run S3. A macro has 76 of them (32 ``din0``, 32 ``dout1``, 9
+``addr1``, 2 ``addr0`` on the long edge and ``clk1``), so an inner channel carries about 79, and
+the north channels beside the centre also carry the ring pins.
+
+The three attempts at this outline (runs F1 to F3, record of the outline runs) showed where the
+limit lies. In F1 the channels were shared in proportion to their nets, with the 105 ring pins and
+their port registers in a 60 um north centre channel. The south row, at 2.3 to 2.5 nets per um,
+routed clean. The north row, at 3.0 nets per um, overflowed by 754 tracks in the global route,
+at the mouths of its channels and around the ring's fence. F2 turned the east end macros so that
+their write data faces the die edge, so that both end channels need no cells and route over the
+10 um die margin beside them, and only 3.2 um of core remains between the macro and the core
+edge. That freed 23 um for the north row's inner channels (2.7 nets per um), and overflow fell to
+289 tracks, almost all of them in the ring's fence. F3 split the ring pins between the two north
+channels beside the centre, each with its own fence, and routed clean. A nets-per-um figure of
+2.75 is therefore the limit that the floorplan check holds every channel to.
+
+Each row's free width, with the die margins beside its end channels, is shared in proportion to
+the nets of its channels, which gives one density for the row.
 
 .. list-table::
    :header-rows: 1
 
-   * - part of the width
-     - um
-     - reason
-   * - die edge to core
-     - 2 x 10
-     - core margin
-   * - end channels
-     - 2 x 30
-     - pins on the outer macro edges (35 to 40 per end macro) need tracks between the macro and
-       the core boundary
-   * - macros
-     - 6 x 416.54
-     - turned SRAM width
-   * - inner channels
-     - 4 x 45
-     - ``din0`` and ``dout1`` of two macros and the stage's nets across the channel
-   * - centre channel
+   * - channel (west to east)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - north nets
+     - 36
+     - 79
+     - 134 (with 54 ring pins)
+     - 78
+     - 133 (with 51 ring pins)
+     - 76
+     - 36
+   * - north width (um), 2.70 nets per um
+     - 3.2 (+10.1 margin)
+     - 29.2
+     - 49.6
+     - 28.8
+     - 49.2
+     - 28.1
+     - 3.2 (+10.1 margin)
+   * - south nets
+     - 38
+     - 79
+     - 90
+     - 79
+     - 88
      - 80
-     - the ring pins and their 103 port registers in the north, the clock, reset and scan pins in
-       the south
-   * - total
-     - 2,839.24
-     -
+     - 36
+   * - south width (um), 2.32 nets per um
+     - 6.3 (+10.1 margin)
+     - 34.1
+     - 38.9
+     - 34.1
+     - 38.0
+     - 34.5
+     - 5.4 (+10.1 margin)
 
-Snapped to the placement sites (0.46 um) this gives a core of 2,818.88 um and a die of
-2,839.12 um, and the inner channels become 44.91 um. The height is the width over 1.5, rounded
-to 688 rows of 2.72 um, so the core is 1,871.36 um and the die 1,893.12 um tall (aspect 1.4997,
-5.37 mm²). Each row keeps a gap of 10 um to its core edge for ``csb1`` and ``addr1``, which face
-that edge. The band between the rows is 1,871.36 - 2 x (683.1 + 10) = 485.16 um. Each row is
-then moved by 0.35 um toward the band so that the macro's channel pins land on met3 tracks
-(origins on a 0.68 um grid), which leaves a band of 484.46 um. Halos are 5 um at the macro sides
-and 10 um toward the band.
-
-The starting utilization is 41.9% for the netlist of run S3 (43.4% in run P3), not the 58% of the
-requirements, and this stays open. Each
-macro with its gap and halos keeps out (416.54 + 10) x (683.1 + 20) = 299,900 um², so twelve keep
-out 3.60 mm² of the 5.28 mm² core and leave 1.68 mm² for 0.702 mm² of cells. At 58% the die
-would be 2,723 um wide, and the inner channels would shrink to 16 um. A placement at 62% with
-10.3 um channels, noted in the record of runs P1 to P3, failed the channel bound in five channels
-(75 nets against a capacity of 70 to 74), and run P1 showed that 40 um channels with logic in their mouths overflow in the global
-route. The outline is therefore set by the macro rows and the channels that routing needs, not
-by the cell area. The twelve SRAMs alone take 3.41 mm² (0.285 mm² each, against the 0.25 mm²
-that the requirements assume).
+The north row is the tighter one because it carries the ring. Its margin on the measured limit is
+2%, the south row's 16%.
 
 Macros and band
 ~~~~~~~~~~~~~~~
 
 Stage 0 owns the west three macro columns and stage 1 the east three. The north row is placed in
 MXR90 and the south row in R270, so that ``clk0``, ``csb0`` and ``addr0`` face the band, ``din0``
-faces west, ``dout1`` faces east and ``csb1`` and ``addr1`` face the core edge. The band holds
-each stage's datapath in data-flow order from west to east.
+faces west, ``dout1`` faces east and ``csb1`` and ``addr1`` face the core edge. The east end
+macros are placed in R90 (north) and MYR90 (south) instead, mirrored about the vertical axis, so
+that their ``din0`` faces the die edge and their ``dout1`` the channel, where the capture
+registers can stand. Channel 5 then carries the read data of both its macros. The band holds each
+stage's datapath in data-flow order from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -890,12 +929,13 @@ each stage's datapath in data-flow order from west to east.
      - diffusion tensor, update, statistics
 
 Every channel carries a partial blockage of 30% density and a soft blockage over the 40 um of
-its mouth, so that the placer leaves the channels to the macro wires. The north centre channel
-has no partial blockage, because it holds the ring port registers. The capture registers
-of each SRAM are placed at its ``dout1`` pins (about 13 um away). The ring register file and both
-crossings sit in the band, because their configuration and statistics nets would overflow the
-north centre channel's cut. Only the 103 ring port registers stand in a fence in the top 120 um of
-that channel.
+its mouth, so that the placer leaves the channels to the macro wires. The two north ring channels
+have no partial blockage, because they hold the ring port registers. The capture registers of
+each SRAM are placed at its ``dout1`` pins (about 13 um away). The ring register file and both
+crossings sit in the band, because their configuration and statistics nets would overflow a
+channel's cut. Only the ring port registers stand in the channels, the 52 of the requests in and
+``ring_in_ready`` in a fence in the top 120 um of north channel 2 and the 51 of the requests out in
+one in north channel 4.
 
 Pins
 ~~~~
@@ -913,25 +953,92 @@ Pins
      - ``m_axis_*`` (20)
      - met3 at 1.36 um pitch, centred on the band (27 um)
    * - north
-     - ``ring_*`` (105)
-     - centre channel, met2 and met4 in turn at 0.92 um pitch (49 um of 80 um), inputs on the west
-       half and outputs on the east half
+     - ``ring_in_*``, ``ring_clk``, ``ring_rst_n`` (54)
+     - north channel 2, met2 and met4 in turn at 0.92 um pitch (25 um of 49.6 um)
+   * - north
+     - ``ring_out_*`` (51)
+     - north channel 4, met2 and met4 in turn (24 um of 49.2 um)
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (36)
-     - centre channel, met2 and met4 in turn (17 um)
+     - south centre channel, met2 and met4 in turn (17 um of 34.1 um)
+
+The ring clock and reset first stood in the north centre channel. In run L5 the reset's net,
+repaired with a chain of buffers down that full channel, was routed through channel 2 and missed
+the slew limit by 0.5 ns, so both pins moved to channel 2, which has room.
 
 Power grid
 ~~~~~~~~~~
 
 Signals use met1 to met4, and the power grid met4 and met5. The cells take met1 rails (0.48 um)
-along their rows, met4 straps 1.6 um wide at a 27.14 um pitch across the core, and met5 straps
-1.6 um wide at a 27.2 um pitch over the band. A turned SRAM's only supply metal reachable from
-above is four met4 bars along its short edges (ground, power, power, ground from south to north),
-which then run parallel to met5. Each bar gets a met5 strap laid exactly on it, centred 2.23 um
-(ground) and 5.63 um (power) from each macro edge, so the two straps at an edge are one met5 pitch
-(3.4 um) apart. These straps run along the whole row, through the channels, and a macro grid adds
-the met4 to met5 vias down to the bars. No run has recorded the static IR drop with 6 mW per SRAM
-yet, so the strap pitches are not yet confirmed against the 3% limit.
+along their rows and met4 straps 1.6 um wide at a 27.14 um pitch across the core. Every met5 strap
+runs east to west across the whole die. met5 is the top metal and the block's straps cover it, so
+the chip can join the grid only at the west and east die edges. The supply pins ``VPWR`` and
+``VGND`` are therefore the strap ends there and nothing else. Each pin shape is the last 1.6 um of
+its strap (met5's minimum width), which is enough for the chip's continuation to land on and ends
+well before the first via, so the static drop is judged with every strap fed at its two ends only.
+
+A turned SRAM's only supply metal reachable from above is four met4 bars along its short edges
+(ground, power, power, ground from south to north), which then run parallel to met5. Each bar gets a
+met5 strap laid on it, centred 2.23 um (ground) and 5.63 um (power) from the macro edge, and a macro
+grid adds the met4 to met5 vias down to the bars. The bar centres are only 3.4 um apart, so the two
+straps at an edge keep a 1.8 um gap and grow away from each other: power inward over the macro,
+where met5 is free, and ground outward. Over the band met5 is free as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - met5 strap
+     - width (um)
+     - extent
+   * - power on each bar
+     - 30
+     - from 0.8 um outside the bar centre inward over the macro
+   * - ground on a bar at the core edge
+     - 13.38
+     - from the core edge to 0.8 um inside the bar centre
+   * - ground on a bar at the band
+     - 33.03
+     - from 0.8 um inside the bar centre across the 10 um halo to 30 um beyond the macro edge
+   * - band
+     - 10
+     - power and ground in turn every 20 um (40 um pitch for each net) between the band-side
+       ground straps, power next to them
+
+On the outline of run S3 (2,839 um wide, band 484 um) this gives each net about 200 um of met5
+across the die height (220 um for ``VPWR``, 183 um for ``VGND``), against 33.6 um in the first grid
+of 21 straps 1.6 um wide per net. The grid finds the macro rows, the band and the die by query, so
+the widths carry over to another floorplan and only the number of band straps follows the band's
+height. On the 4.90 mm² outline (2,711 um wide, band 398 um) each net has 200 um and 163 um.
+
+The widths are sized for a worst drop of 1% of the supply per rail, a third of the 3% limit, because
+the SRAM power is an assumption and the chip's own drop up to the pins adds to the block's. A strap
+of width W and length L (2,839 um on the outline of run S3) that is fed at both ends and loaded
+evenly with a current I drops I·ρ·L/(8·W) at its middle, with ρ = 0.0285 ohm per square for met5. On
+the workload the block takes 276 mW (runs G1a and G1b), about 153 mA per rail. The twelve SRAMs take
+77 mA of it (11.56 mW each, their Liberty power and the assumed 6 mW), and the cells the other
+76 mA.
+
+* The first grid measured 2.19% on ``VPWR`` and 2.28% on ``VGND`` with the ends fed alone (run G1a),
+  worst at SRAMs near the middle of the rows. Their current left through 1.6 um bar straps and the
+  channels' met4 straps into the band.
+* Each row edge carries half of its six SRAMs' current, 19.3 mA per rail. For 0.5% (9 mV) a strap
+  that carries it alone needs W ≥ 19.3 mA · 0.0285 ohm · 2,839 um / (8 · 9 mV) = 21.7 um, so the
+  power straps are 30 um and the band-side ground straps 33 um wide. The ground straps at the core
+  edge are held to 13.4 um by the 10 um gap between the row and the core edge. The SRAM's ground
+  ring joins both of its ground bars, so part of their current leaves through the wider band-side
+  strap.
+* The band holds nine or ten 10 um straps per net, about 95 um, which gives 76 mA · 0.0285 ohm ·
+  2,839 um / (8 · 95 um) = 8 mV (0.45%) for the cells.
+
+The widened grid measured 0.42% on ``VPWR`` and 0.51% on ``VGND`` on the outline of run S3 (run
+G1b), now worst at cells in the north row's channels, which are fed through the channels' met4
+straps. On the 4.90 mm² outline the band holds about 75 um per net, which gives 9.8 mV (0.54%) by
+the same rule over 2,711 um, and the grid measured 0.46% and 0.51% (run G1c). The via stacks from
+met5 down to met4 and to the met1 rails are not the limit: with every cut resistance made a thousand
+times smaller, the worst drop of the router's own grid analysis of the G1b layout changes by less
+than 0.3 mV. The largest met5 current in the sign-off current files of run G1b is 17 mA, on a 33 um
+band-side ground strap (0.5 mA per um), against 5.8 to 6.1 mA on 1.6 um straps (3.8 mA per um) in
+run G1a. Sign-off does not judge current density.
 
 Channel bound
 ~~~~~~~~~~~~~
@@ -941,10 +1048,12 @@ formulations and a heuristic for packing Steiner trees in a graph" (section 3.1,
 heuristic). The channel's gcells form one part and the rest of the die the other. Every net with
 terminals in both parts uses at least one cut edge, so g such nets against the cut capacity c
 (free tracks on met1 to met4 after the router's blockages) leave an overflow of at least
-ceil((g - c) / e) on some of the e cut edges. In run P3 the bound is 0 in all 14 channels,
-and the tightest is the north centre channel with 274 nets against 468. The bound is a necessary
-condition only. In run P1 it passed in a channel (193 nets against 224) where the global route
-overflowed, so the global route's overflow is checked as well.
+ceil((g - c) / e) on some of the e cut edges. Each whole macro row, with its channels and its strip
+to the core edge, is judged the same way, and its only cut is the line between the row and the
+band. On the layout of run F3 the north row holds 590 nets against 602 tracks and the south row
+465 against 614. The bound is a necessary condition only. In run P1 it passed in a channel (193
+nets against 224) where the global route overflowed, so the global route's overflow and the
+channels' nets per um are checked as well.
 
 SRAM capture skew
 ~~~~~~~~~~~~~~~~~
