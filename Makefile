@@ -17,6 +17,7 @@ include flow/handoff.mk
 include scripts/scan.mk
 include scripts/ci.mk
 include eco/eco.mk
+include flow/eco.mk
 
 # every testbench under tests/units has its rule unit-NAME
 UNIT_RULES = $(patsubst tests/units/osrad_%_tb.sv,unit-%,$(wildcard tests/units/osrad_*_tb.sv))

@@ -1,0 +1,830 @@
+source [file dirname [info script]]/settings.tcl
+
+set fast_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty $slow_lib
+read_liberty $sram_lib
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers
+
+# the finish step fills the rows again
+remove_fillers
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+
+# patch from the netlist comparison
+set channel [open $::env(ECO_PATCH_FILE)]
+set lines [split [string trim [read $channel]] \n]
+close $channel
+
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+# brackets inside a name are escaped, as the netlist reader stores them
+proc escaped {name} {
+  string map {[ \[ ] \]} $name
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc of_master {inst pattern} {
+  string match $pattern [[$inst getMaster] getName]
+}
+
+# nets that carry the same signal behind a driver: the driver's net and those behind plain buffers
+proc segments {net} {
+  set found [list $net]
+  for {set i 0} {$i < [llength $found]} {incr i} {
+    foreach iterm [[lindex $found $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [of_master $inst *__buf_*]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && $output ni $found} {
+          lappend found $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the segment of a signal with a pin nearest to a place, so that a new load adds no long wire
+proc nearest_segment {net place} {
+  set best $net
+  set best_distance {}
+  foreach segment [segments $net] {
+    foreach iterm [$segment getITerms] {
+      set gap [distance [centre [$iterm getInst]] $place]
+      if {$best_distance eq {} || $gap < $best_distance} {
+        set best $segment
+        set best_distance $gap
+      }
+    }
+  }
+  return $best
+}
+
+proc tie_net {value place} {
+  set pin [expr {$value ? "HI" : "LO"}]
+  set best {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $::tie_master || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {$best eq {} || [distance [centre $inst] $place] < [distance [centre $best] $place]} {
+      set best $inst
+    }
+  }
+  if {$best eq {}} {
+    error "eco: no tie cell for a constant $value"
+  }
+  set iterm [$best findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create $::block "[$best getName]_$pin"]
+  }
+  return [$iterm getNet]
+}
+
+proc signal {fields place} {
+  lassign $fields kind name pin
+  switch $kind {
+    new {
+      set net [$::block findNet $name]
+    }
+    driver {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+        error "eco: no signal on $name/$pin"
+      }
+      set net [nearest_segment [[$inst findITerm $pin] getNet] $place]
+    }
+    port {
+      set net [nearest_segment [[$::block findBTerm $name] getNet] $place]
+    }
+    tie {
+      set net [tie_net $name $place]
+    }
+    default {
+      error "eco: unknown signal $fields"
+    }
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net for $fields"
+  }
+  return $net
+}
+
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+# read the patch
+set cells [dict create]
+set registers [dict create]
+set links {}
+set rewires {}
+set clocks {}
+set removals {}
+foreach line $lines {
+  set fields [split $line]
+  switch [lindex $fields 0] {
+    cell {
+      dict set cells [lindex $fields 1] [lrange $fields 2 end]
+    }
+    register {
+      dict set registers [lindex $fields 1] [lindex $fields 2]
+    }
+    net {
+      if {[odb::dbNet_create $block [lindex $fields 1]] eq "NULL"} {
+        error "eco: net [lindex $fields 1] is already in the design"
+      }
+    }
+    connect {
+      lappend links [lrange $fields 1 end]
+    }
+    rewire {
+      lappend rewires [lrange $fields 1 end]
+    }
+    output {
+      lappend rewires [concat [list port:[lindex $fields 1] {}] [lrange $fields 2 end]]
+    }
+    clock {
+      lappend clocks [lrange $fields 1 end]
+    }
+    remove {
+      lappend removals [lindex $fields 1]
+    }
+    default {
+      error "eco: cannot read '$line'"
+    }
+  }
+}
+puts "eco: [dict size $cells] gates and [dict size $registers] registers to add, [llength $rewires] pins to rewire"
+
+# places: each new cell at the mean of the pins it joins, found over a few rounds since new cells pull on each
+# other; a signal that many new cells read (a mode bit, say) pulls on none of them, since repair buffers it
+set shared_limit 8
+set uses [dict create]
+foreach link $links {
+  dict incr uses [lrange $link 2 end]
+}
+set anchors [dict create]
+set members [dict create]
+set fixed [dict create]
+foreach link $links {
+  lassign $link name pin kind source
+  if {[dict get $uses [lrange $link 2 end]] > $shared_limit} {
+    continue
+  }
+  switch $kind {
+    new {
+      dict lappend members $source $name
+    }
+    driver {
+      dict lappend anchors $name [centre [$block findInst $source]]
+    }
+    port {
+      set box [[$block findBTerm $source] getBBox]
+      dict lappend anchors $name [list [$box xMin] [$box yMin]]
+    }
+  }
+}
+# a gate that reads existing signals alone and drives a rewired pin sits by the cell that it serves, where
+# it taps the nearest copies of its inputs: that pin counts four times
+proc is_output {master pin} {
+  expr {[[[$::db findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"}
+}
+set drivers [dict create]
+set fed [dict create]
+foreach link $links {
+  lassign $link name pin kind source
+  set master [expr {[dict exists $cells $name] ? [lindex [dict get $cells $name] 0] : [dict get $registers $name]}]
+  if {$kind eq "new" && [is_output $master $pin]} {
+    dict set drivers $source $name
+  } elseif {$kind eq "new" && [dict get $uses [lrange $link 2 end]] <= $shared_limit} {
+    dict set fed $name 1
+  }
+}
+foreach rewire $rewires {
+  lassign $rewire name pin kind source
+  if {$kind eq "new" && ![string match port:* $name]} {
+    set place [centre [$block findInst $name]]
+    dict lappend fixed $source $place
+    if {[dict exists $drivers $source] && ![dict exists $fed [dict get $drivers $source]]} {
+      dict lappend fixed $source $place $place $place
+    }
+  }
+}
+set movable [concat [dict keys $cells] [dict keys $registers]]
+set everywhere {}
+dict for {name points} $anchors {
+  lappend everywhere {*}$points
+}
+dict for {net points} $fixed {
+  lappend everywhere {*}$points
+}
+
+proc mean {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {round($x / double([llength $points]))}] [expr {round($y / double([llength $points]))}]
+}
+
+set nets_of [dict create]
+dict for {net names} $members {
+  foreach name $names {
+    dict lappend nets_of $name $net
+  }
+}
+set places [dict create]
+foreach name $movable {
+  dict set places $name [mean [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : $everywhere}]]
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach name $movable {
+    set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
+    foreach net [expr {[dict exists $nets_of $name] ? [dict get $nets_of $name] : {}}] {
+      if {[dict exists $fixed $net]} {
+        lappend points {*}[dict get $fixed $net]
+      }
+      foreach peer [dict get $members $net] {
+        if {$peer ne $name} {
+          lappend points [dict get $places $peer]
+        }
+      }
+    }
+    if {[llength $points]} {
+      dict set places $name [mean $points]
+    }
+  }
+}
+
+# spare cells of the same function take the gates that they can, nearest first
+set spare_radius [expr {round(150.0 * $dbu)}]
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+    set family [regsub {_[0-9]+$} [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}] {}]
+    dict lappend spares $family $inst
+  }
+}
+set placed_gates [dict create]
+set used_spares 0
+set spare_uses {}
+dict for {name fields} $cells {
+  lassign $fields master family
+  set place [dict get $places $name]
+  set best {}
+  if {[dict exists $spares $family]} {
+    foreach spare [dict get $spares $family] {
+      set gap [distance [centre $spare] $place]
+      if {$gap <= $spare_radius && ($best eq {} || $gap < [distance [centre $best] $place])} {
+        set best $spare
+      }
+    }
+  }
+  if {$best ne {}} {
+    dict set spares $family [lsearch -all -inline -not -exact [dict get $spares $family] $best]
+    # the tie net stays dont_touch for the spare cells that remain on it
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+      set tie [$iterm getNet]
+      if {[$iterm isInputSignal] && $tie ne "NULL"} {
+        touch $tie
+        $tie setDoNotTouch 0
+        $iterm disconnect
+        $tie setDoNotTouch 1
+      }
+    }
+    dict set placed_gates $name $best
+    lappend spare_uses $name [$best getName]
+    incr used_spares
+    continue
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "eco: cannot add $name ($master)"
+  }
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+  dict set placed_gates $name $inst
+}
+
+# new registers, as scan flops like every other register
+dict for {name master} $registers {
+  set scan_master [regsub {__(e?df)} $master {__s\1}]
+  set inst [odb::dbInst_create $block [$db findMaster $scan_master] [escaped $name]]
+  if {$inst eq "NULL"} {
+    error "eco: cannot add register $name ($scan_master)"
+  }
+  $inst setLocation {*}[dict get $places $name]
+  $inst setPlacementStatus PLACED
+  dict set placed_gates $name $inst
+}
+
+# connections of the new cells
+foreach link $links {
+  lassign $link name pin
+  set inst [dict get $placed_gates $name]
+  attach $inst $pin [signal [lrange $link 2 end] [centre $inst]]
+}
+
+# endpoints whose cone changed, and the nets that they leave
+set left {}
+foreach rewire $rewires {
+  lassign $rewire name pin
+  if {[string match port:* $name]} {
+    set bterm [$block findBTerm [string range $name 5 end]]
+    set driver {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![of_master $driver *__buf_*]} {
+      error "eco: output $name has no port buffer to rewire"
+    }
+    set inst $driver
+    set pin A
+  } else {
+    set inst [$block findInst $name]
+  }
+  lappend left [[[$inst findITerm $pin] getNet] getName]
+  attach $inst $pin [signal [lrange $rewire 2 end] [centre $inst]]
+}
+
+# clock leaf of a new register: the net of the nearest register on the same gate or clock port
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[$inst findITerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $inst
+      } elseif {[of_master $inst *__clkbuf_*] || [of_master $inst *__clkinv_*] || [of_master $inst *__inv_*] \
+                  || [of_master $inst *__buf_*]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set neighbours [dict create]
+foreach clock $clocks {
+  lassign $clock name kind source pin
+  set inst [dict get $placed_gates $name]
+  if {$kind eq "leaf"} {
+    set root [[[$block findInst $source] findITerm $pin] getNet]
+  } else {
+    set root [[$block findBTerm $source] getNet]
+  }
+  set sinks [lsort -command [list apply {{place a b} {
+    expr {[distance [centre $a] $place] - [distance [centre $b] $place]}
+  }} [centre $inst]] [clock_sinks $root]]
+  if {![llength $sinks]} {
+    error "eco: no register behind $source for $name"
+  }
+  attach $inst CLK [[[lindex $sinks 0] findITerm CLK] getNet]
+  dict set neighbours $name $sinks
+}
+
+# scan: each new register goes into the chain just behind the nearest register of its clock leaf, unless
+# that one starts a synchronizer, whose two stages must stay together
+set inserted 0
+dict for {name sinks} $neighbours {
+  set inst [dict get $placed_gates $name]
+  set done 0
+  foreach before $sinks {
+    set q [[$before findITerm Q] getNet]
+    set next {}
+    foreach iterm [$q getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next $iterm
+      }
+    }
+    if {$next eq {} || [[[$next getInst] findITerm D] getNet] eq $q} {
+      continue
+    }
+    attach $inst SCE [[$before findITerm SCE] getNet]
+    attach $inst SCD $q
+    attach [$next getInst] SCD [[$inst findITerm Q] getNet]
+    puts "eco: $name joins the scan chain after [$before getName]"
+    incr inserted
+    set done 1
+    break
+  }
+  if {!$done} {
+    error "eco: no place in a scan chain for $name"
+  }
+}
+
+# registers that the change drops leave their chain first
+foreach name $removals {
+  set inst [$block findInst $name]
+  set q [[$inst findITerm Q] getNet]
+  set previous [[$inst findITerm SCD] getNet]
+  foreach iterm [$q getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      error "eco: $name still has loads"
+    }
+  }
+  foreach iterm [$q getITerms] {
+    if {[$iterm isInputSignal]} {
+      attach [$iterm getInst] SCD $previous
+    }
+  }
+  foreach bterm [$q getBTerms] {
+    $bterm disconnect
+    $bterm connect $previous
+    touch $previous
+  }
+  lappend left [$q getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend left [[$iterm getNet] getName]
+    }
+  }
+  touch $q
+  odb::dbInst_destroy $inst
+}
+
+# sweep the gates that nothing reads any more, with the antenna diodes on their nets
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![of_master [$iterm getInst] *__diode_*]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set removed {}
+while {[llength $left]} {
+  set net [$block findNet [lindex $left end]]
+  set left [lrange $left 0 end-1]
+  if {$net eq "NULL" || [loads $net] > 0 || [$net isSpecial]} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne {}} {
+    set master [$driver getMaster]
+    if {[$driver isDoNotTouch] || [$master isBlock] || [$driver findITerm CLK] ne "NULL"} {
+      continue
+    }
+    set dead 1
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]] > 0} {
+        set dead 0
+      }
+    }
+    if {!$dead} {
+      continue
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[of_master $inst *__diode_*]} {
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {$driver ne {}} {
+    foreach iterm [$driver getITerms] {
+      set other [$iterm getNet]
+      if {$other ne "NULL" && [$iterm isInputSignal]} {
+        lappend left [$other getName]
+        touch $other
+      } elseif {$other ne "NULL" && $other ne $net} {
+        lappend left [$other getName]
+      }
+    }
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+  }
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+puts "eco: [llength $removed] cells swept, [dict size $cells] gates of which $used_spares on spare cells, $inserted registers added to the scan chains"
+global_connect
+
+# cells that the change adds; every other cell keeps its place
+set added_cells [dict create]
+dict for {name inst} $placed_gates {
+  if {![string match spare_* [$inst getName]]} {
+    dict set added_cells [$inst getName] 1
+  }
+}
+
+proc legalize {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::added_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set_placement_padding -masters $::tie_master -left 1 -right 1
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+legalize
+
+# timing of the patch: both modes at the slow and fast corners, as in routing
+read_liberty $fast_lib
+set ::clock_tree_built 1
+read_sdc -mode func $sdc_file
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+foreach mode {func shift} {
+  define_scene ${mode}_slow -mode $mode -liberty [list $slow_lib $sram_lib]
+  define_scene ${mode}_fast -mode $mode -liberty [list $fast_lib $sram_lib]
+}
+set_propagated_clock [all_clocks]
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# repair sizes and buffers the new cells and the nets that the change touched; every other cell and net
+# is held dont_touch meanwhile, and locked too, since repair shifts dont_touch neighbours to make room.
+# The cells that repair adds join the patch.
+proc repair_patch {} {
+  set held {}
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::added_cells [$inst getName]]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach net [$::block getNets] {
+    set free [expr {[dict exists $::touched [$net getName]] && [$net getSigType] ne "CLOCK"}]
+    if {!$free && ![$net isDoNotTouch] && ![$net isSpecial]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set present [dict create]
+  foreach inst [$::block getInsts] {
+    dict set present [$inst getName] 1
+  }
+  repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+  repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $::hold_margin
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$::block getInsts] {
+    if {![dict exists $present [$inst getName]]} {
+      dict set ::added_cells [$inst getName] 1
+    }
+  }
+  legalize
+  foreach name [dict keys $::added_cells] {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      dict unset ::added_cells $name
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+
+# wires of every net that gained or lost a pin are routed anew
+proc route_patch {} {
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # antennas are cured by metal bridges first, which add no cells, and by diodes only where bridges fail
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $::pnr_dir/8_route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1 -bridge_antennas
+  if {[check_antennas] > 0} {
+    detailed_route -output_drc $::pnr_dir/8_route_drc.rpt -bottom_routing_layer $bottom_layer \
+      -top_routing_layer $top_layer -verbose 1
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# extracted timing, slow corner with the maximum rules and fast with the minimum
+proc extract {} {
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  foreach {corner rc} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules.$rc.calibre
+    write_spef $::pnr_dir/8_route_$corner.spef
+  }
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      read_spef -corner ${mode}_$corner $::pnr_dir/8_route_$corner.spef
+    }
+  }
+  puts [format "eco: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+set pnr_dir $::env(PNR_DIR)
+file mkdir $pnr_dir
+set setup_margin 0.05
+set hold_margin 0.1
+set electrical_margin 0
+estimate_parasitics -placement
+repair_patch
+route_patch
+extract
+
+# new loads on an existing net can slow the paths through it that the change did not touch: on the
+# failing paths, each such net gets a buffer beside its driver for the loads that the change added
+proc isolate {} {
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -sort_by_slack -slack_max 0] {
+    set points [get_property $path points]
+    for {set i 0} {$i < [llength $points] - 1} {incr i} {
+      set pin [get_property [lindex $points $i] pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      # a path that goes on into a new cell is the change's own, and a buffer would only slow it
+      set next [$::block findITerm [get_full_name [get_property [lindex $points [expr {$i + 1}]] pin]]]
+      if {$next eq "NULL" || [dict exists $::added_cells [[$next getInst] getName]]} {
+        continue
+      }
+      set iterm [$::block findITerm [get_full_name $pin]]
+      if {$iterm eq "NULL" || [dict exists $::added_cells [[$iterm getInst] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[dict exists $::touched [$net getName]] && [$net getSigType] ne "CLOCK"} {
+        dict set nets [$net getName] $iterm
+      }
+    }
+  }
+  set count 0
+  dict for {name driver} $nets {
+    set loads {}
+    foreach iterm [[$::block findNet $name] getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $::added_cells [[$iterm getInst] getName]]} {
+        lappend loads [get_pins [$iterm getName]]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set place [lmap value [centre [$driver getInst]] {expr {$value / double($::dbu)}}]
+    set buffer [insert_buffer -buffer_cell $::isolation_buffer -load_pins $loads -location $place \
+      -buffer_name $::env(ECO_TAG)_isolate -net_name $::env(ECO_TAG)_isolated]
+    dict set ::added_cells [get_full_name $buffer] 1
+    incr count
+  }
+  puts "eco: $count nets on failing paths give their new loads a buffer"
+  return $count
+}
+
+set isolation_buffer sky130_fd_sc_hd__buf_2
+for {set round 1} {$round <= 3} {incr round} {
+  set timing_met [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0}]
+  set electrical_met [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
+  if {$timing_met && $electrical_met} {
+    break
+  }
+  global_route -start_incremental
+  if {!$timing_met && [isolate]} {
+    legalize
+    foreach name [dict keys $added_cells] {
+      foreach iterm [[$block findInst $name] getITerms] {
+        touch [$iterm getNet]
+      }
+    }
+  } else {
+    set setup_margin 0.0
+    repair_patch
+  }
+  route_patch
+  extract
+}
+set router_violations [detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $pnr_dir/8_antenna.rpt]
+# a swept cell's name can come back on a diode that routing adds; that cell takes a name of its own, so
+# that no name stands for two places
+foreach name $removed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst rename "$::env(ECO_TAG)_[$inst getName]"
+  }
+}
+set added [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_places [$inst getName]]} {
+    dict set added [$inst getName] 1
+  }
+}
+set added_cells $added
+set added [dict size $added_cells]
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_places $name] && [dict get $start_places $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
+    lappend moved $name
+  }
+}
+puts "eco: $added cells added, [llength $moved] moved, [llength $removed] removed, [dict size $touched] nets rerouted, $router_violations router violations, $antenna_violations antenna violations"
+
+set report [open $pnr_dir/eco.rpt w]
+puts $report "cells added $added"
+puts $report "spare cells used $used_spares"
+puts $report "cells moved [llength $moved]"
+puts $report "cells removed [llength $removed]"
+puts $report "nets rerouted [dict size $touched]"
+puts $report [format "setup slack %.3f ns" [sta::worst_slack -max]]
+puts $report [format "hold slack %.3f ns" [sta::worst_slack -min]]
+puts $report "router violations $router_violations"
+puts $report "antenna violations $antenna_violations"
+foreach {name spare} $spare_uses {
+  puts $report "spare $name $spare"
+}
+foreach name [dict keys $added_cells] {
+  set inst [$block findInst $name]
+  puts $report "added $name [[$inst getMaster] getName] [lmap value [centre $inst] {expr {$value / double($dbu)}}]"
+}
+foreach name $moved {
+  puts $report "moved $name"
+}
+foreach name [dict keys $touched] {
+  puts $report "rerouted $name"
+}
+foreach name $removed {
+  puts $report "removed $name"
+}
+close $report
+
+write_db $pnr_dir/8_route.odb
+write_def $pnr_dir/8_route.def
