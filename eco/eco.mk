@@ -7,6 +7,7 @@ ECO_THREADS ?= 4
 ECO1_PATCHES = eco/eco1-rounding/rounding.patch
 REVB_PATCHES = $(ECO1_PATCHES) eco/eco2-beam-edges/beam-edges.patch
 
+include eco/bench.mk
 # bench patches for a revision's copy of tb/
 ECO1_BENCH_PATCHES ?=
 REVB_BENCH_PATCHES ?=
