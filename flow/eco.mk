@@ -18,7 +18,7 @@ ECO_CONES = python3 scripts/eco_cones.py --top $(TOP) --liberty $(CELL_LIBERTY_S
 ECO1_START = $(ECO_BASE_DIR)/final
 ECO1_START_FILES = $(abspath $(ECO1_START)/$(TOP).odb $(ECO1_START)/$(TOP).v)
 REVB_START = $(ECO1_DIR)/final
-REVB_START_FILES = $(REVB_START)/$(TOP).odb $(REVB_START)/$(TOP).v
+REVB_START_FILES = $(REVB_START)/$(TOP).def $(REVB_START)/$(TOP).v
 
 # rules of one change: $(1) its variable prefix, $(2) its name, which also tags its new cells and nets,
 # $(3) the change that it starts from
