@@ -94,15 +94,15 @@ set band_middle [expr {($band_y0 + $band_y1) / 2}]
 pin_row [ports {s_axis_tdata.*} s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tready] west $band_middle
 pin_row [ports {m_axis_tdata.*} m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tready] east $band_middle
 
-# ring requests in through the north channel west of the centre and out through the one east of it,
-# and the ring clock and reset in the centre channel between them
+# ring requests in through the north channel west of the centre, with the ring clock and reset, and out
+# through the one east of it; the centre channel keeps only the macro wires, since a reset net there
+# detoured through the next channel in run L5
 set ring_in [ports ring_in_ready ring_in_valid ring_in_write ring_in_done {ring_in_addr.*} {ring_in_data.*}]
 set ring_out [ports ring_out_valid ring_out_write ring_out_done {ring_out_addr.*} {ring_out_data.*}]
 proc middle_of {channel} {
   return [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
 }
-pin_row [lreverse $ring_in] north [middle_of $ring_in_channel]
-pin_row [ports ring_clk ring_rst_n] north [middle_of $north_channel]
+pin_row [concat [lreverse $ring_in] [ports ring_clk ring_rst_n]] north [middle_of $ring_in_channel]
 pin_row $ring_out north [middle_of $ring_out_channel]
 
 # clock, reset and test pins in the south centre channel

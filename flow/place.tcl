@@ -61,6 +61,37 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# the north centre channel keeps the cells that global placement put there and takes no new ones;
+# repair buffers of the ring's nets, whose straight line crosses the macros beside it, landed there
+# in run L6 and drew those nets through a channel already at its limit
+set core [$block getCoreArea]
+set north {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    lappend north [$inst getBBox]
+  }
+}
+set north [lsort -integer -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $north]
+set middle [expr {[llength $north] / 2}]
+set x0 [[lindex $north $middle-1] xMax]
+set x1 [[lindex $north $middle] xMin]
+set y0 [[lindex $north $middle] yMin]
+set region [odb::dbRegion_create $block north_centre_channel]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $x0 $y0 $x1 [$core yMax]
+set group [odb::dbGroup_create $region north_centre_channel]
+set members 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {![[$inst getMaster] isBlock] && $x > $x0 && $x < $x1 && $y > $y0} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "$members cells kept in the north centre channel, no new ones"
+
 # spare cells for the engineering changes, beside the logic they may patch
 set tie_cell [[ord::get_db] findMaster $tie_master]
 foreach {site pattern} $spare_sites {

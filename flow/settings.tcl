@@ -26,8 +26,8 @@ set core_margin 10.0
 set macro_edge_gap 10.0
 # nets through each channel's mouth, west to east, counted on the placement of run S3 with the east end
 # macros turned to face the die edge; they share out a row's free width. The north channels beside the
-# centre also carry the ring pins, requests in on the west and out on the east.
-set channel_nets(north) {36 79 132 80 133 76 36}
+# centre also carry the ring pins, requests in, clock and reset on the west and requests out on the east.
+set channel_nets(north) {36 79 134 78 133 76 36}
 set channel_nets(south) {38 79 90 79 88 80 36}
 set end_channel_min 2.0
 set channel_density_max 2.75
@@ -67,7 +67,6 @@ set rail_width 0.48
 set strap_width 1.6
 set met4_pitch 27.14
 set met4_offset 13.57
-set met5_pitch 27.2
 
 # macro supply bars, centres from the turned macro's north and south edges
 set sram_ground_bar 2.23

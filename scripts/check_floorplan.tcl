@@ -220,9 +220,8 @@ if {$::env(CHECK_PART) eq "netlist"} {
     switch -glob $name {
       s_axis_* {set ok [expr {$edge eq "west"}]}
       m_axis_* {set ok [expr {$edge eq "east"}]}
-      ring_in_* {set ok [expr {$edge eq "north" && [inside_channel $box north [expr {$middle - 1}]]}]}
       ring_out_* {set ok [expr {$edge eq "north" && [inside_channel $box north [expr {$middle + 1}]]}]}
-      ring_* {set ok [expr {$edge eq "north" && [inside_channel $box north $middle]}]}
+      ring_* {set ok [expr {$edge eq "north" && [inside_channel $box north [expr {$middle - 1}]]}]}
       default {set ok [expr {$edge eq "south" && [inside_channel $box south $middle]}]}
     }
     foreach pin [$bterm getBPins] {
