@@ -29,6 +29,18 @@ test: ci
 ci:
 	bash scripts/ci.sh
 
-# whole sign-off from a clean checkout
-signoff: gds
-	$(SIGNOFF) run signoff/osrad.toml
+# whole sign-off from a clean checkout: revision A, then both engineering changes on its database, the
+# command on each, and the project's own checks; every part runs, and any failure fails the target
+SIGNOFF_ARGS ?= -j 10
+OWN_CHECKS = check-floorplan channels sram-skew flow-gate scan-shift bench-unknown equiv-routed \
+  eco1-scan-shift revb-scan-shift eco1-equiv-routed revb-equiv-routed handoff
+
+signoff: gds eco1 revb eco1-cases revb-cases
+	status=0; \
+	for config in osrad osrad_eco1 osrad_revb; do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work by reads that had only the requirements and the plan,
 each fault shown by a failing case. A second read of the plan and the requirements added cases
-S1 to S4. Cases B1 to B6 were found while the design was built and laid out. Every row below
-changed the plan or the design, except B5, which stays open. The last column names the test or
+S1 to S4. Cases B1 to B7 were found while the design was built and laid out. The floorplan at
+the 58% outline had a read of its own (F1 to F5), with only the requirements and the plan's Floorplan
+section, and so had the two engineering changes (E1 to E6), with the requirements, their
+specification and the change plan. Every row below changed the plan or the design, or gives the
+reason why not. The last column names the test or
 run that covers each row and says where it has not run yet. Bench runs are the runs of the
 top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run records.
 
@@ -145,9 +148,10 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
        channels 16 um. A placement at 62% (10.3 um channels) failed the channel bound in five
        channels.
      - medium
-     - None. The outline is set by the macro rows and the channels, and the starting utilization
-       is 43.4%. The target stays open.
-     - run P3
+     - The channels are sized from the nets through each mouth inside the 58% outline (4.90 mm²),
+       the east end macros are mirrored so that both end channels route over the die margin, and
+       the ring pins are split over the two north channels beside the centre.
+     - runs F1 to F3 (global route), L7 to L9 (routed), and the floorplan check's channel rows
    * - B6
      - The path from stage 1's applied time step to its update's multiplier crossed the stage and
        missed setup by 0.17 ns at placement (run P3).
@@ -174,3 +178,83 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
        of that sweep (seed 1), outside the specification, the run failed on the mutant
        (STATS_SEQUENCE0 rose after the reset) and passed on the design. Mutation check at commit
        ff59b31: survivor.
+   * - F1
+     - The south centre channel's 36 clock, reset and test pins were left out of its net count, so
+       by the plan's own figures it carried 115 nets in 34.1 um, 3.37 per um against the 2.75 limit.
+     - high
+     - The pins are counted (115 nets), and the south row is shared again at 2.51 nets per um, which
+       makes that channel 45.7 um.
+     - floorplan check, channel rows (run L9)
+   * - F2
+     - The end channels carry 40 nets on a write data edge (``din0``, ``wmask0``, two bits each of
+       ``addr0`` and ``addr1``), not 36, which is 3.0 per um in 13.3 um.
+     - high
+     - Counted as 40. The north row is then shared at 2.74 nets per um and its end channels are
+       4.5 um plus the 10.1 um die margin.
+     - floorplan check (run L9). The five ``addr1`` pins at the core edge can still take the end
+       channel, which the count does not include.
+   * - F3
+     - The channel table's north sum (572 nets) was below the row cut bound's 590 nets on run F3, so
+       the table missed nets that cross the row by the strip at the core edge.
+     - medium
+     - None in the floorplan. The row bound is reported beside the channels, and the north row
+       routes clean at 598 nets (run L7), 2.83 per um of channels and die margin, which is above
+       the 2.75 figure. That figure is therefore what routed, not a proven limit, and the north row
+       has no margin on it.
+     - channel bound, row lines (runs F3, L7)
+   * - F4
+     - North channels 2 and 4 have no partial blockage below their ring fences, so band logic at
+       69% density could spill into them.
+     - medium
+     - They carry a soft blockage from the mouth to the fence, so global placement leaves them to
+       the wires. The plan now says so.
+     - placement of runs F3 to L9 (no band logic in those channels, by the layout picture)
+   * - F5
+     - The plan gave the whole 3% drop to the block, then sized the grid for 1% because the chip's
+       own drop adds, without stating the split, and it gave percentages of 1.8 V.
+     - low
+     - The integration notes give the block's measured drop against the 3% limit and leave the
+       rest of the chip's budget to the chip. The locked limit stays 3% for this level.
+     - run G1c, IR check of the whole sign-off
+   * - E1
+     - No bench had run the beam-edge bit: the frozen bench's ``+revision=B`` wrote CONTROL bit 1
+       and kept revision A's register mask and expected statistics.
+     - medium
+     - The revision B bench patches write GEOMETRY bit 31, read it back with the new mask, take the
+       rounded statistics, and add the runs ``rounding``, ``edges`` and ``edge_commits``.
+     - revision B bench, all 13 runs in both simulators; 17 hand-made mutants of the changed
+       lines caught
+   * - E2
+     - The frozen tables keep met5 and via4 of the grid, not the met4 straps, lower vias or rails.
+     - medium
+     - None. The router reroutes signal wires on met1 to met4, so a frozen met4 layer would fail on
+       every change. The grid on those layers is judged by the grid and IR checks of each change's
+       own sign-off run.
+     - grid and ir checks of the two change runs
+   * - E3
+     - The ``except`` lists exempt whole units (the update, the ring node), wider than the removed
+       cells they are there for, and the new registers are named with characters that a pattern
+       may read as a class.
+     - low
+     - None yet. The frozen check reports each exempted item, and the cells added and moved are
+       bounded by the goal of each change.
+     - frozen check of the change runs
+   * - E4
+     - The change sizes in the plan (about 130 and 215 cells) are below the trial's 205 and 261,
+       which include repair buffers and antenna diodes, and no spare cluster stands beside the
+       structure windows, where 128 of the multiplexers go.
+     - low
+     - The measured sizes are given in the change runs' records. Spare clusters stay as frozen.
+     - runs E0, E1 and E2
+   * - E5
+     - The beam-edge change starts from the rounding change's database, so it cannot be made on
+       revision A alone.
+     - low
+     - None. The two changes are released together as revision B.
+     - none
+   * - E6
+     - A firmware probe that writes GEOMETRY bit 31 to tell the revisions apart leaves the bit set
+       on revision B, so the next commit turns replication on.
+     - low
+     - The interface specification says the probe must write GEOMETRY again before any commit.
+     - none

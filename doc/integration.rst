@@ -201,8 +201,8 @@ The node number is the parameter ``RING_NODE`` of ``osrad`` (default 8'h10). It 
 ``ring_in_addr[15:8]`` in the synthesized logic, so the delivered netlist and layout answer to
 node 0x10 only. Another node number needs a new synthesis and layout. The register map, the ring
 protocol and ``ring_in_ready`` are specified in the interface specification (sections Register
-ring and Registers). Revision B adds the EDGE_REPLICATE bit to the CONTROL register and changes
-no other register.
+ring and Registers). Revision B adds the EDGE_REPLICATE bit as bit 31 of the GEOMETRY register and
+changes no other register.
 
 Timing views
 ------------

@@ -413,7 +413,8 @@ A pixel reset leaves the register unchanged.
 In revision A, bit 31 of GEOMETRY is not a field. A write with bit 31 set is served like any other
 write: BEAMS and SAMPLES are stored from the same word, bit 31 is dropped, and the request leaves
 with ``done`` set. The bit reads 0 and the windows mirror. Firmware can therefore tell the
-revisions apart by writing GEOMETRY with bit 31 set and reading it back.
+revisions apart by writing GEOMETRY with bit 31 set and reading it back. On revision B the bit then
+stays set, so firmware must write GEOMETRY again with the bit it wants before the next commit.
 
 Statistics
 ~~~~~~~~~~

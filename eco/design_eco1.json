@@ -63,15 +63,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=frames",
-      "+test=commits",
-      "+test=statistics",
-      "+test=registers"
+      "+test=workload +cases=build/eco1/tests/cases",
+      "+test=stalls +seed=1 +cases=build/eco1/tests/cases",
+      "+test=stalls +seed=2 +cases=build/eco1/tests/cases",
+      "+test=resets +seed=1 +cases=build/eco1/tests/cases",
+      "+test=resets +seed=2 +cases=build/eco1/tests/cases",
+      "+test=frames +cases=build/eco1/tests/cases",
+      "+test=commits +cases=build/eco1/tests/cases",
+      "+test=statistics +cases=build/eco1/tests/cases",
+      "+test=registers +cases=build/eco1/tests/cases",
+      "+test=rounding +cases=build/eco1/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -63,15 +63,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=frames",
-      "+test=commits",
-      "+test=statistics",
-      "+test=registers"
+      "+test=workload +cases=build/revb/tests/cases",
+      "+test=stalls +seed=1 +cases=build/revb/tests/cases",
+      "+test=stalls +seed=2 +cases=build/revb/tests/cases",
+      "+test=resets +seed=1 +cases=build/revb/tests/cases",
+      "+test=resets +seed=2 +cases=build/revb/tests/cases",
+      "+test=frames +cases=build/revb/tests/cases",
+      "+test=commits +cases=build/revb/tests/cases",
+      "+test=statistics +cases=build/revb/tests/cases",
+      "+test=registers +cases=build/revb/tests/cases",
+      "+test=rounding +cases=build/revb/tests/cases",
+      "+test=edges +cases=build/revb/tests/cases",
+      "+test=edge_commits +seed=1 +cases=build/revb/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -160,6 +160,21 @@ tapcell -distance $tap_distance -tapcell_master $tap_master \
 set band_y0 [expr {$south_y + $macro_height}]
 set band_y1 $north_y
 set ring_channels [list [expr {$columns / 2 - 1}] [expr {$columns / 2 + 1}]]
+# the end channels are narrower than a tapped row, so no cell may stand in them or in the halos above
+# and below them
+foreach row {south north} {
+  set y0 [expr {$row eq "south" ? $core_y0 : $north_y - $macro_halo_y}]
+  set y1 [expr {$row eq "south" ? $south_y + $macro_height + $macro_halo_y : $core_y1}]
+  set west_x1 [expr {[lindex $column_x($row) 0] - $macro_halo_x}]
+  set east_x0 [expr {[lindex $column_x($row) end] + $macro_width + $macro_halo_x}]
+  if {$west_x1 > $core_x0} {
+    create_blockage -region [list $core_x0 $y0 $west_x1 $y1]
+  }
+  if {$east_x0 < [$core xMax] / double($dbu)} {
+    create_blockage -region [list $east_x0 $y0 [expr {[$core xMax] / double($dbu)}] $y1]
+  }
+}
+
 foreach row {south north} {
   set edges [list $core_x0]
   foreach x $column_x($row) {

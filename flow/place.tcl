@@ -61,37 +61,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# the north centre channel keeps the cells that global placement put there and takes no new ones;
-# repair buffers of the ring's nets, whose straight line crosses the macros beside it, landed there
-# in run L6 and drew those nets through a channel already at its limit
-set core [$block getCoreArea]
-set north {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > ([$core yMin] + [$core yMax]) / 2} {
-    lappend north [$inst getBBox]
-  }
-}
-set north [lsort -integer -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $north]
-set middle [expr {[llength $north] / 2}]
-set x0 [[lindex $north $middle-1] xMax]
-set x1 [[lindex $north $middle] xMin]
-set y0 [[lindex $north $middle] yMin]
-set region [odb::dbRegion_create $block north_centre_channel]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region $x0 $y0 $x1 [$core yMax]
-set group [odb::dbGroup_create $region north_centre_channel]
-set members 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {![[$inst getMaster] isBlock] && $x > $x0 && $x < $x1 && $y > $y0} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "$members cells kept in the north centre channel, no new ones"
-
 # spare cells for the engineering changes, beside the logic they may patch
 set tie_cell [[ord::get_db] findMaster $tie_master]
 foreach {site pattern} $spare_sites {
@@ -151,6 +120,59 @@ foreach port {rst_n ring_rst_n} {
   }
   set_dont_touch [get_cells [$buffer getName]]
 }
+
+# each ring port register meets the band through a buffer at the mouth of its own channel. Without
+# it, repair buffered these nets on their straight line to the ring logic, which crosses the macro
+# beside the channel, so the buffers landed in the north centre channel and the router followed them
+# there through a channel already at its limit (run L6).
+set core [$block getCoreArea]
+set band_y1 [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    set band_y1 [expr {min($band_y1, [[$inst getBBox] yMin])}]
+  }
+}
+set mouth_buffers 0
+foreach direction {in out} {
+  foreach group [$block getGroups] {
+    if {[$group getName] eq "ring_${direction}_ports"} {
+      break
+    }
+  }
+  foreach region [$block getRegions] {
+    if {[$region getName] eq "ring_${direction}_ports"} {
+      set fence [lindex [$region getBoundaries] 0]
+    }
+  }
+  set x [expr {([$fence xMin] + [$fence xMax]) / 2.0 / $dbu}]
+  set y [expr {$band_y1 / double($dbu) - $mouth_buffer_depth}]
+  foreach register [$group getInsts] {
+    foreach pin {D Q} {
+      if {[catch {[$register findITerm $pin] getNet} net] || [catch {$net getName}]} {
+        continue
+      }
+      set in_band {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $register && [lindex [[$other getInst] getLocation] 1] < $band_y1} {
+          lappend in_band $other
+        }
+      }
+      if {[llength $in_band] == 0} {
+        continue
+      }
+      set name [string map {[ \\[ ] \\]} [$register getName]]
+      if {$pin eq "D"} {
+        insert_buffer -buffer_cell $mouth_buffer -load_pins [get_pins $name/D] -location [list $x $y] \
+          -buffer_name ring_mouth -net_name ring_mouth
+      } else {
+        insert_buffer -buffer_cell $mouth_buffer -net [$net getName] -location [list $x $y] \
+          -buffer_name ring_mouth -net_name ring_mouth
+      }
+      incr mouth_buffers
+    }
+  }
+}
+puts "$mouth_buffers ring port nets buffered at their channel's mouth"
 
 # electrical repair; the fanout limit also gives scan_en its buffer tree
 set_max_fanout $max_fanout [current_design]

@@ -87,10 +87,10 @@ proc extract_corners {} {
 }
 extract_corners
 
-# rounds on the extracted wires until slews and loads keep a tenth of their limits, because the diodes
+# rounds on the extracted wires until slews and loads keep 15% of their limits, because the diodes
 # that the router adds and the sign-off extraction move them past the estimates
-set extracted_share 0.1
-for {set round 1} {$round <= 5} {incr round} {
+set extracted_share 0.15
+for {set round 1} {$round <= 8} {incr round} {
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
   set slew_share [sta::max_slew_check_slack_limit]

@@ -24,11 +24,13 @@ set starting_utilization 0.58
 set aspect_ratio 1.5
 set core_margin 10.0
 set macro_edge_gap 10.0
-# nets through each channel's mouth, west to east, counted on the placement of run S3 with the east end
-# macros turned to face the die edge; they share out a row's free width. The north channels beside the
-# centre also carry the ring pins, requests in, clock and reset on the west and requests out on the east.
-set channel_nets(north) {36 79 134 78 133 76 36}
-set channel_nets(south) {38 79 90 79 88 80 36}
+# nets through each channel's mouth, west to east, from the macro pins that face it (40 on a write
+# data edge, 35 on a read data edge, with the capture registers' clock and scan nets) and the ports in
+# it; they share out a row's free width. The north channels beside the centre carry the ring pins,
+# requests in, clock and reset on the west and requests out on the east, and the south centre channel
+# the clock, reset and test pins.
+set channel_nets(north) {40 79 134 78 133 76 40}
+set channel_nets(south) {40 79 90 115 88 80 40}
 set end_channel_min 2.0
 set channel_density_max 2.75
 set centre_channel_min(north) 20.0
@@ -80,6 +82,8 @@ set scan_row_height 40.0
 # place
 set place_density 0.62
 set max_fanout 24
+set mouth_buffer sky130_fd_sc_hd__buf_4
+set mouth_buffer_depth 15.0
 set spare_cells {
   sky130_fd_sc_hd__nand2_2 4 sky130_fd_sc_hd__nor2_2 4 sky130_fd_sc_hd__mux2_2 4
   sky130_fd_sc_hd__xor2_2 2 sky130_fd_sc_hd__a21oi_2 2 sky130_fd_sc_hd__o21ai_2 2

@@ -78,3 +78,63 @@ standard-cell area of the scan-inserted netlist. Each run has a record beside th
      - 0
      - 730,010 (placed)
      - :doc:`s2-s3-signoff`
+   * - G1a to G1c
+     - 47e4eb3 to af55fad
+     - GDS, IR drop with the supply at the strap ends
+     - see record
+     -
+     -
+     - 0
+     - 0
+     -
+     - :doc:`g1-strap-end-supply`
+   * - E0
+     - 63d8ad9 (on the S3 database)
+     - both engineering changes, sign-off frozen, equiv, routing, slack
+     - +0.172
+     - 0
+     - +0.144
+     - 0
+     - 0
+     - 205 and 261 cells added
+     - :doc:`e0-eco-trial-s3`
+   * - F1
+     - draft
+     - global route at the 4.90 mm² outline
+     - -0.20 (placed)
+     -
+     - not run
+     - 754 tracks
+     - not run
+     - 702,051
+     - :doc:`f1-f3-outline`
+   * - F2
+     - draft
+     - global route
+     - -0.08 (placed)
+     -
+     - not run
+     - 289 tracks
+     - not run
+     - 702,051
+     - :doc:`f1-f3-outline`
+   * - F3
+     - af55fad
+     - global route
+     - 0.00 (placed)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 702,051
+     - :doc:`f1-f3-outline`
+   * - L5 to L12
+     - af55fad to the landing commit
+     - GDS, sign-off subsets and run S4
+     - see record
+     -
+     -
+     - 0
+     - 0
+     -
+     - :doc:`l5-l12-closure`

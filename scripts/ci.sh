@@ -111,6 +111,7 @@ step 9 "layout through detailed routing" make route
 step 10 "flow gate" make flow-gate
 step 11 "equivalence of the routed netlist" make equiv-routed
 step 12 "scan shift simulation" make scan-shift
+step 13 "revision B patches: synthesis and equivalence of each change" make eco1-equiv revb-equiv
 
 if [ "$function_done" = 0 ]; then
   echo "step 4: waiting for the sign-off function checks"
