@@ -10,12 +10,18 @@ everything seen at the ports and registers is specified in the OSRAD interface s
 Views
 -----
 
-``make handoff`` writes the views from the final database of the layout flow into
-``build/osrad/handoff/``. The router writes the abstract, the netlist, the timing views and the
+``make handoff`` writes revision A's views from the final database of the layout flow into
+``build/osrad/handoff/`` and revision B's from the database of its engineering changes into
+``build/revb/handoff/``. The router writes the abstract, the netlist, the timing views and the
 constraints, each timing view in a session of its own with only its corner's cell library and
-parasitics loaded. Revision B is handed off by the same rule, with ``FINAL_DIR`` set to the
-folder of its final database and ``HANDOFF_DIR`` to a folder of its own. Both revisions have the
-same outline, pins and supply straps, because the ECOs add no port.
+parasitics loaded. Each folder also holds the ring register map (``osrad_registers.csv``), generated
+from that revision's ring node RTL and the interface specification's register table.
+
+The two revisions have the same outline, pins, pin order, supply straps, macros, clock tree and
+placement, because the changes add no port and are frozen against all of these. They differ only
+in the GEOMETRY register's bit 31 (EDGE_REPLICATE, which reads 0 in revision A) and in the
+arithmetic (rounding in the final adder, replicated beam edges when the bit is set). The netlist,
+the timing views and the SPEF differ by the changed cones.
 
 .. list-table::
    :header-rows: 1

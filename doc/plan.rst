@@ -1078,6 +1078,11 @@ Spare cells
 
 For the two ECOs, 110 spare gates stand in five clusters of 22, beside each stage's image window,
 beside each stage's final adder and beside the ring register file. Their inputs are tied low and
-they are kept from optimization. The ECOs are estimated at about 130 cells (rounding) and about
-215 cells (beam-edge replication, 96 window bits a stage and the new register bit), under the
-limit of 300 added or moved cells each.
+they are kept from optimization. The changes were estimated at about 130 cells (rounding) and
+about 215 cells (beam-edge replication, 96 window bits a stage and the new register bit), under the
+limit of 300 added or moved cells each. On the database of run S3 the layout stage of the changes
+added 205 and 261 cells and moved none (run E0), repair buffers and antenna diodes included. The
+stage compares the start netlist with the resynthesized patched netlist, fixes each changed
+endpoint with one gate at an input of its existing cone where a solver proves that enough, copies
+the rest of the new cones, places the new cells by legalization with every other cell held, and
+reroutes only the touched nets.
