@@ -394,7 +394,7 @@ proc clock_sinks {net} {
       if {[$inst findITerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend sinks $inst
       } elseif {[of_master $inst *__clkbuf_*] || [of_master $inst *__clkinv_*] || [of_master $inst *__inv_*] \
-                  || [of_master $inst *__buf_*]} {
+                  || [of_master $inst *__buf_*] || [of_master $inst *__bufinv_*]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
             lappend nets [$output getNet]
