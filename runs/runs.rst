@@ -138,3 +138,13 @@ standard-cell area of the scan-inserted netlist. Each run has a record beside th
      - 0
      -
      - :doc:`l5-l12-closure`
+   * - E1
+     - db8162e (on layout L11)
+     - both engineering changes, flow only
+     - +0.007 (flow)
+     -
+     - +0.144 (flow)
+     - 0
+     - 0
+     - 218 and 259 cells added
+     - :doc:`e1-eco-l11`
