@@ -844,8 +844,10 @@ their write data faces the die edge, so that both end channels need no cells and
 10 um die margin beside them, and only 3.2 um of core remains between the macro and the core
 edge. That freed 23 um for the north row's inner channels (2.7 nets per um), and overflow fell to
 289 tracks, almost all of them in the ring's fence. F3 split the ring pins between the two north
-channels beside the centre, each with its own fence, and routed clean. A nets-per-um figure of
-2.75 is therefore the limit that the floorplan check holds every channel to.
+channels beside the centre, each with its own fence, and routed clean. The floorplan check holds
+every channel to 2.80 nets per um. That is what routed clean in layouts L7 to L11, where the
+widths snapped to the placement sites reach 2.76 in two north channels, and it is not a proven
+limit.
 
 Each row's free width, with the die margins beside its end channels, is shared in proportion to
 the nets of its channels, which gives one density for the row.

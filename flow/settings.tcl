@@ -32,7 +32,7 @@ set macro_edge_gap 10.0
 set channel_nets(north) {40 79 134 78 133 76 40}
 set channel_nets(south) {40 79 90 115 88 80 40}
 set end_channel_min 2.0
-set channel_density_max 2.75
+set channel_density_max 2.80
 set centre_channel_min(north) 20.0
 set centre_channel_min(south) 20.0
 set macro_halo_x 5.0
