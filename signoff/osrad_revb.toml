@@ -45,3 +45,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+# the same settings as revision A's configuration
+[power]
+workload = "test=workload"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
+
+[[coverage.exclude]]
+module = "osrad_stage_control"
+text = ["default: begin"]
+reason = "the state register holds only the four encoded states, so no input reaches the default arm; it returns a corrupted state to idle"
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAM's typical Liberty limits its address and mask pins to 0.04 ns, which no cell meets at the slow corner"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_stats[*].u_stats_cdc.acknowledge", "g_stats[*].u_stats_cdc.dropped", "g_stats[*].u_stats_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.request", "u_stage0.u_control.g_apply_delivered.pending"]
+reason = "handshake requests and acknowledges and the status flags each pass a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+reason = "the ring reset asserts asynchronously and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+reason = "the pixel reset asserts asynchronously and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.transfer"]
+to = ["u_config_cdc.set"]
+reason = "the transfer register holds still from the commit until the acknowledge returns, and the pixel side loads it only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_stats[*].u_stats_cdc.hold"]
+to = ["g_stats[*].u_stats_cdc.bank"]
+reason = "the hold register holds still until the acknowledge returns, and the ring side loads it only on its synchronized request"
