@@ -148,3 +148,13 @@ standard-cell area of the scan-inserted netlist. Each run has a record beside th
      - 0
      - 218 and 259 cells added
      - :doc:`e1-eco-l11`
+   * - R1
+     - ab6bf55, resumed at db8162e
+     - release run, whole sign-off of revision A and both changes
+     - +0.153
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 737,677 (placed)
+     - :doc:`r1-release`

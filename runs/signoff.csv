@@ -3,16 +3,16 @@ osrad,bench_busy_from_ns,1340
 osrad,bench_busy_to_ns,1.40027e+06
 osrad,bench_latency_cycles,80
 osrad,bench_trip_cycles,132646
-osrad,cell_area_um2,730010
-osrad,core_area_um2,5.27514e+06
-osrad,die_area_um2,5.37479e+06
+osrad,cell_area_um2,737677
+osrad,core_area_um2,4.80078e+06
+osrad,die_area_um2,4.89589e+06
 osrad,excepted_endpoints,1144
 osrad,exceptions,10
-osrad,hold_slack_ns,0.143623
+osrad,hold_slack_ns,0.137562
 osrad,max_delays_ns,15
 osrad,period_ns,10
-osrad,power_mw,275.42
-osrad,setup_slack_ns,0.210707
+osrad,power_mw,277.031
+osrad,setup_slack_ns,0.153229
 osrad,synth_cells,68611
 osrad,timed_endpoints,49004
-osrad,wire_length_um,2.91755e+06
+osrad,wire_length_um,2.90037e+06

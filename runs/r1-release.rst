@@ -1,0 +1,59 @@
+R1: release run
+===============
+
+``make signoff`` ran in a clean clone of commit ab6bf55 with ``SIGNOFF_ARGS="-j 12 --record"``. It
+built revision A (layout L11 again, the same figures as the run of that layout), then the rounding
+change, and stopped in the beam-edge change, whose tracing of the ring clock's tree did not follow
+``bufinv`` cells. The clone was moved to commit db8162e, which changes only that in the change
+stage, and ``make signoff`` was run again in the same clone. Revision A's and the rounding's
+databases were those the clone had already built.
+
+Revision A
+----------
+
+The sign-off command on ``signoff/osrad.toml`` gave SIGNOFF OPEN: 28 checks pass, and electrical is
+open on the two slew pins of the pending list. The figures went into ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN osrad (not signed off): 28 passed; open: electrical; not applicable: frozen,
+   rebuilt, levels, faults, record
+   fail slew/func/ss_100C_1v60: 2 pins over; worst u_ring/load_slew13499/A 1.569 ns (at most 1.5),
+     u_ring/load_slew15959/A 1.569 ns (at most 1.5)
+   ir drop/VGND 0.50039 % (at most 3), 9.01 mV at clkbuf_leaf_2_u_stage0__0714_ (1352.86, 1436.16)
+   ir drop/VPWR 0.48472 % (at most 3), 8.73 mV at clkbuf_leaf_2_u_stage0__0713_ (891.02, 345.44)
+   lvs top/osrad compared 181397 instances, 78426 nets and 183 ports
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run S3 (5.37 mm² outline)
+     - run R1, revision A
+   * - die area
+     - 5,374,790 um²
+     - 4,895,886 um²
+   * - setup, hold (ns)
+     - +0.211, +0.144
+     - +0.153, +0.138
+   * - power (SRAMs)
+     - 275 mW (138)
+     - 277 mW (138)
+   * - IR drop, worst rail
+     - 0.09%, every strap fed along its length
+     - 0.50%, fed at the strap ends only
+   * - wire length
+     - 2.918 m
+     - 2.900 m
+   * - clock slew, port register skew
+     -
+     - 112 ps, 0.448 ns
+
+Revision B
+----------
+
+The rounding change's run (``signoff/osrad_eco1.toml``) failed parasitics, because 10 of 77,881
+nets had no or partial parasitics (two clock leaves and eight nets of the change), and electrical,
+because its configuration lacked revision A's SRAM pin entry, so the SRAMs' 0.04 ns pin limits
+applied (fixed in b374010, after this run started). Its further results, and those of the
+beam-edge change and the project's own checks, are given below as far as the run got.
