@@ -52,8 +52,26 @@ open on the two slew pins of the pending list. The figures went into ``runs/sign
 Revision B
 ----------
 
-The rounding change's run (``signoff/osrad_eco1.toml``) failed parasitics, because 10 of 77,881
-nets had no or partial parasitics (two clock leaves and eight nets of the change), and electrical,
-because its configuration lacked revision A's SRAM pin entry, so the SRAMs' 0.04 ns pin limits
-applied (fixed in b374010, after this run started). Its further results, and those of the
-beam-edge change and the project's own checks, are given below as far as the run got.
+The rounding change's run (``signoff/osrad_eco1.toml``) gave SIGNOFF FAIL: 25 checks pass, among
+them frozen (8 of 8: placement, clock tree, pins, pin order, outline, met5), routing, gatesim (20
+runs, the new ``rounding`` run with them), equiv, rtl, lvs, slack (setup +0.153 ns, hold +0.137 ns),
+clocks and the goals (205 to 218 cells added, none moved, under 300). It fails:
+
+.. code-block:: text
+
+   SIGNOFF FAIL osrad_eco1 (not signed off): 25 passed; failed: crossings, power, ir, parasitics,
+   electrical
+   fail ss_100C_1v60: 10 of 77881 loaded nets have no or partial parasitics (unrouted or open?)
+   error run: the parasitics do not fit the layout (net u_stage0/u_update/scaled_flux\[19\]$_DFF_P_
+   not found)
+
+* parasitics, power and ir: the change stage names its two new registers
+  ``scaled_flux[19]$_DFF_P_`` without the escapes that synthesis's register names carry in the
+  database (``scaled_flux\[22\]$_DFF_P_``), so the extracted parasitics of the nets at those
+  registers do not match the layout's names, and the power run stops. The fix is to create new
+  registers under the escaped name. Not yet made.
+* electrical and crossings: the configuration lacked revision A's SRAM pin entry and crossings, so
+  the SRAMs' 0.04 ns pin limits applied (218 pins) and 286 crossings were unlisted. Fixed in
+  b374010, after this run had started.
+
+The beam-edge change's run and the project's own checks followed in the same ``make signoff``.
