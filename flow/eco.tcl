@@ -32,7 +32,7 @@ proc touch {net} {
 
 # brackets inside a name are escaped, as the netlist reader stores them
 proc escaped {name} {
-  string map {[ \[ ] \]} $name
+  string map {[ \\[ ] \\]} $name
 }
 
 proc centre {inst} {
