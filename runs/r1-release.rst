@@ -68,8 +68,10 @@ clocks and the goals (205 to 218 cells added, none moved, under 300). It fails:
 * parasitics, power and ir: the change stage names its two new registers
   ``scaled_flux[19]$_DFF_P_`` without the escapes that synthesis's register names carry in the
   database (``scaled_flux\[22\]$_DFF_P_``), so the extracted parasitics of the nets at those
-  registers do not match the layout's names, and the power run stops. The fix is to create new
-  registers under the escaped name. Not yet made.
+  registers do not match the layout's names, and the power run stops. The change stage now creates
+  new registers under the escaped name (commit after 3611273). A rerun of the rounding change on
+  layout L11 with that fix passed sign-off's parasitics check (``--only parasitics``); power, IR
+  and the rest were not rerun.
 * electrical and crossings: the configuration lacked revision A's SRAM pin entry and crossings, so
   the SRAMs' 0.04 ns pin limits applied (218 pins) and 286 crossings were unlisted. Fixed in
   b374010, after this run had started.
