@@ -76,4 +76,17 @@ clocks and the goals (205 to 218 cells added, none moved, under 300). It fails:
   the SRAMs' 0.04 ns pin limits applied (218 pins) and 286 crossings were unlisted. Fixed in
   b374010, after this run had started.
 
-The beam-edge change's run and the project's own checks followed in the same ``make signoff``.
+The beam-edge change's run (``signoff/osrad_revb.toml``, on the rounding's database) passed slack,
+clocks, placement, routing, gatesim (24 runs, the revision B bench's ``rounding``, ``edges`` and
+``edge_commits`` among them), equiv, rtl, LVS, coverage and mutants by the time this record was
+written, with DRC still running. It failed:
+
+* parasitics, crossings and electrical, for the same two causes as the rounding change (unescaped
+  new register names, and the configuration that lacked revision A's SRAM pin entry and
+  crossings; 226 SRAM pins against the 0.04 ns limit);
+* frozen placement, on one cell outside the ``except`` list: ``rebuffer717 (removed)``, a repair
+  buffer that the stage swept as dead. The sweep must leave revision A's cells alone unless the
+  ``except`` list names them, or the list must name what the change sweeps.
+
+The project's own checks were to follow in the same ``make signoff``; they had not run when this
+record was written. Not run: ``signoff run --release`` on either revision, since items are open.
