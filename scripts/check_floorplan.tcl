@@ -198,17 +198,17 @@ if {$::env(CHECK_PART) eq "netlist"} {
     return [lindex {west east south north} [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]]
   }
   foreach row {north south} {
-    set boxes($row) {}
+    set row_boxes($row) {}
     foreach entry [lsort -integer -index 0 $rows($row)] {
-      lappend boxes($row) [[lindex $entry 1] getBBox]
+      lappend row_boxes($row) [[lindex $entry 1] getBBox]
     }
   }
   proc inside_channel {box row index} {
-    set x0 [[lindex $::boxes($row) $index-1] xMax]
-    set x1 [[lindex $::boxes($row) $index] xMin]
+    set x0 [[lindex $::row_boxes($row) $index-1] xMax]
+    set x1 [[lindex $::row_boxes($row) $index] xMin]
     return [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1}]
   }
-  set middle [expr {[llength $boxes(north)] / 2}]
+  set middle [expr {[llength $row_boxes(north)] / 2}]
   set wrong {}
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
