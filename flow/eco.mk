@@ -33,8 +33,8 @@ $$($(1)_DIR)/pnr/eco.patch: $$($(1)_START_FILES) $$($(1)_SYNTH) scripts/eco_cone
 	mv $$@.part $$@
 
 $$($(1)_DIR)/pnr/8_route.odb: private BACK_THREADS = $$(ECO_THREADS)
-$$($(1)_DIR)/pnr/8_route.odb: $$($(1)_DIR)/pnr/eco.patch flow/eco.tcl $$(FLOW_SETTINGS) $$(BACK_SDC)
-	$$($(1)_ENV) ECO_START=$$($(1)_START)/$$(TOP).odb ECO_PATCH_FILE=$$< \
+$$($(1)_DIR)/pnr/8_route.odb: $$($(1)_DIR)/pnr/eco.patch flow/eco.tcl tools/eco_route.tcl $$(FLOW_SETTINGS) $$(BACK_SDC)
+	$$($(1)_ENV) ECO_START=$$($(1)_START)/$$(TOP).odb ECO_PATCH_FILE=$$< ECO_ROUTE_HOOK=tools/eco_route.tcl \
 	  $$(BACK_RUN) -log $$($(1)_DIR)/pnr/eco.log flow/eco.tcl
 
 $$($(1)_DIR)/final/$$(TOP).def: private BACK_THREADS = $$(ECO_THREADS)

@@ -1,4 +1,6 @@
 source [file dirname [info script]]/settings.tcl
+# the change's routing with antenna bridges, a command of the router's own
+source $::env(ECO_ROUTE_HOOK)
 
 set fast_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty $slow_lib
@@ -665,8 +667,8 @@ proc route_patch {} {
   }
   # antennas are cured by metal bridges first, which add no cells, and by diodes only where bridges fail
   lassign [split $::signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc $::pnr_dir/8_route_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -verbose 1 -bridge_antennas
+  route_bridging_antennas -output_drc $::pnr_dir/8_route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
   if {[check_antennas] > 0} {
     detailed_route -output_drc $::pnr_dir/8_route_drc.rpt -bottom_routing_layer $bottom_layer \
       -top_routing_layer $top_layer -verbose 1
@@ -676,13 +678,11 @@ proc route_patch {} {
   }
 }
 
-# extracted timing, slow corner with the maximum rules and fast with the minimum
+# extracted timing, slow corner with the maximum rules and fast with the minimum, from a DEF of the
+# patched layout
 proc extract {} {
-  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-  foreach {corner rc} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules.$rc.calibre
-    write_spef $::pnr_dir/8_route_$corner.spef
-  }
+  write_def $::pnr_dir/eco_extract.def
+  extract_layout $::pnr_dir/eco_extract.def $::pnr_dir/8_route_ {slow max fast min}
   foreach mode {func shift} {
     foreach corner {slow fast} {
       read_spef -corner ${mode}_$corner $::pnr_dir/8_route_$corner.spef

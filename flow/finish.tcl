@@ -55,12 +55,7 @@ write_verilog -include_pwr_gnd $final_dir/osrad_fill.v
 write_verilog -remove_cells [concat $fill_cells $tap_master] $final_dir/osrad.v
 
 # extracted timing; the typical corner gives the clock slew
-set_cut_resistance
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner rc} {slow max typical nom fast min} {
-  extract_parasitics -ext_model_file $rules.$rc.calibre
-  write_spef $final_dir/osrad_$corner.spef
-}
+extract_layout $final_dir/osrad.def $final_dir/osrad_ {slow max typical nom fast min}
 foreach scene {func_slow func_fast shift_slow shift_fast func_typical} {
   read_spef -corner $scene $final_dir/osrad_[lindex [split $scene _] 1].spef
 }

@@ -7,9 +7,11 @@ SDC_FILE ?= constraints/osrad_func.sdc
 SHIFT_SDC_FILE ?= constraints/osrad_shift.sdc
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_REF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+# routed layouts are extracted in OpenROAD's extractor, as sign-off extracts (flow/settings.tcl)
+EXTRACT_RUN = openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_ENV = PNR_DIR=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) \
-          SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) DONT_USE_CELLS="$(DONT_USE_CELLS)"
-FLOW_SETTINGS = flow/settings.tcl flow/pnr.mk
+          SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) DONT_USE_CELLS="$(DONT_USE_CELLS)" EXTRACT_RUN="$(EXTRACT_RUN)"
+FLOW_SETTINGS = flow/settings.tcl flow/extract.tcl flow/pnr.mk
 
 .PHONY: floorplan place channels check-floorplan picture
 

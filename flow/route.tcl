@@ -35,7 +35,6 @@ report_worst_slack -min
 
 # antennas first, so that repair sees the diodes; the SRAM inputs carry a gate area in the run-time
 # view, so their nets are judged too
-set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
 repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
@@ -59,22 +58,10 @@ check_antennas
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $pnr_dir/8_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set router_violations [detailed_route_num_drvs]
-set antenna_violations [check_antennas -report_file $pnr_dir/8_antenna.rpt]
-puts "route: $router_violations router violations, $antenna_violations antenna violations"
-
-# databases before extraction, which drops the router's patches
-write_db $pnr_dir/8_route.odb
-write_def $pnr_dir/8_route.def
 
 # timing on extracted wires, slow corner with the maximum rules and fast with the minimum
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 proc extract_corners {} {
-  set_cut_resistance
-  foreach {corner rc} {slow max fast min} {
-    extract_parasitics -ext_model_file $::rules.$rc.calibre
-    write_spef $::pnr_dir/8_route_$corner.spef
-  }
+  extract_layout $::pnr_dir/8_route.def $::pnr_dir/8_route_ {slow max fast min}
   foreach mode {func shift} {
     foreach corner {slow fast} {
       read_spef -corner ${mode}_$corner $::pnr_dir/8_route_$corner.spef
@@ -85,11 +72,60 @@ proc extract_corners {} {
   report_tns
   report_tns -min
 }
-extract_corners
 
-# rounds on the extracted wires until slews and loads keep 15% of their limits, because the diodes
-# that the router adds and the sign-off extraction move them past the estimates
-set extracted_share 0.15
+# a fresh route for the nets on detours, in a pass of their own: the global router's passes around an
+# overflow leave some nets a few millimetres long (layout L11: a 70 um net ran 2,681 um), and with the
+# repairs' new cells in the same pass, their reroute overflowed again and left 18 such nets (run X2)
+proc reroute_detours {} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set detours [detoured_nets]
+    puts "route: [llength $detours] nets on detours"
+    if {![llength $detours]} {
+      return
+    }
+    # the net's diodes go with its wire, and antenna repair places new ones on the new route
+    global_route -start_incremental
+    foreach net $detours {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::diode_cell} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::pnr_dir/8_route_drc.rpt \
+      -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
+    if {[check_antennas] > 0} {
+      global_route -start_incremental
+      repair_antennas $::diode_cell -ratio_margin $::antenna_margin -diode_only
+      detailed_placement
+      global_route -end_incremental
+      detailed_route -output_drc $::pnr_dir/8_route_drc.rpt \
+        -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
+    }
+  }
+  set detours [detoured_nets]
+  puts "route: [llength $detours] nets on detours after three passes"
+}
+
+# databases before extraction, which drops the router's patches
+proc save_and_extract {} {
+  set ::router_violations [detailed_route_num_drvs]
+  set ::antenna_violations [check_antennas -report_file $::pnr_dir/8_antenna.rpt]
+  puts "route: $::router_violations router violations, $::antenna_violations antenna violations"
+  write_db $::pnr_dir/8_route.odb
+  write_def $::pnr_dir/8_route.def
+  extract_corners
+}
+
+reroute_detours
+save_and_extract
+
+# rounds on the extracted wires until slews and loads keep 5% of their limits, for the diodes that
+# the router adds
+set extracted_share 0.05
 for {set round 1} {$round <= 8} {incr round} {
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
@@ -100,6 +136,7 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_share >= $extracted_share && $load_share >= $extracted_share} {
     break
   }
+  puts "route: round $round"
   global_route -start_incremental
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   repair_timing -setup -setup_margin $setup_margin
@@ -108,12 +145,8 @@ for {set round 1} {$round <= 8} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $pnr_dir/8_route_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  set router_violations [detailed_route_num_drvs]
-  set antenna_violations [check_antennas -report_file $pnr_dir/8_antenna.rpt]
-  puts "route: round $round, $router_violations router violations, $antenna_violations antenna violations"
-  write_db $pnr_dir/8_route.odb
-  write_def $pnr_dir/8_route.def
-  extract_corners
+  reroute_detours
+  save_and_extract
 }
 report_clock_skew
 report_wire_length -summary

@@ -1,3 +1,6 @@
+# the folder of the layout's scripts
+set flow_dir [file dirname [file normalize [info script]]]
+
 # views
 set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
 # the platform's cell views, as sign-off reads them: they carry the contacts inside the pins, which the
@@ -105,6 +108,73 @@ proc set_cut_resistance {} {
   dict for {layer ohms} $::cut_resistance {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
+}
+
+# extraction of a routed layout from its DEF, in a session of OpenROAD's extractor with the kit's
+# calibre rules and the cut resistances above, as sign-off extracts. The router's own extraction read
+# 7.4% more capacitance than sign-off's on layout S3, and on layout L11 -0.106 ns of setup and 1.45 ns
+# of slew where sign-off's extraction gave +0.108 ns and 1.57 ns; this one gives sign-off's figures
+# (run X1). CORNERS pairs each corner's name with its rules; the files are PREFIXcorner.spef.
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+proc extract_layout {def prefix corners} {
+  foreach {corner rc} $corners {
+    file delete $prefix$corner.spef
+  }
+  exec env EXTRACT_DEF=$def EXTRACT_PREFIX=$prefix EXTRACT_CORNERS=$corners \
+    {*}$::env(EXTRACT_RUN) $::flow_dir/extract.tcl >& ${prefix}extract.log
+  foreach {corner rc} $corners {
+    if {![file exists $prefix$corner.spef]} {
+      error "extraction wrote no $prefix$corner.spef, see ${prefix}extract.log"
+    }
+  }
+}
+
+# nets whose routed wire is over four times the span of their pins and over 500 um long: incremental
+# routing rounds left such detours behind (layout L11, where a two-pin net of 70 um ran 2,681 um
+# and broke the slew limit in sign-off), and a fresh route of the net alone takes the short way. The
+# span leaves out antenna diodes, which repair puts along the detour and which would hold the net
+# there (run X2: 24 diodes spread over 860 x 700 um on a net between two cells 380 um apart)
+set diode_cell sky130_fd_sc_hd__diode_2
+proc detoured_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    set length [expr {[$wire getLength] / double($dbu)}]
+    if {$length < 500} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$length > 4 * max($span, 50.0)} {
+      lappend found $net
+      puts [format "detour: %s routed %.0f um over pins %.0f um apart" [$net getName] $length $span]
+    }
+  }
+  return $found
 }
 
 # views of one stage's database

@@ -206,14 +206,10 @@ set markers [$block findMarkerCategory DRC]
 set marker_count [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 verdict router_drc [expr {$marker_count == 0}] "$marker_count violations in a check of the routed database"
 
-# extracted wires, the slow corner on the maximum rules and the fast one on the minimum
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+# extracted wires, the slow corner on the maximum rules and the fast one on the minimum, from the DEF
+# written with the database
 set error [catch {
-  set_cut_resistance
-  foreach {corner rc} {slow max fast min} {
-    extract_parasitics -ext_model_file $rules.$rc.calibre
-    write_spef $gate_dir/$corner.spef
-  }
+  extract_layout [file rootname $database].def $gate_dir/ {slow max fast min}
   foreach mode {func shift} {
     foreach corner {slow fast} {
       read_spef -corner ${mode}_$corner $gate_dir/$corner.spef
