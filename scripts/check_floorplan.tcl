@@ -319,7 +319,7 @@ if {$::env(CHECK_PART) eq "netlist"} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend registers $inst
-        } elseif {[regexp {__(buf|inv|clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {__(buf|inv|bufinv|clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend nets [$output getNet]
