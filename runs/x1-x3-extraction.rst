@@ -105,3 +105,12 @@ Sign-off subset (``--only placement,electrical,clocks,slack``) on X3's final lay
 
 Setup and hold in sign-off equal the flow's own figures to the picosecond. The slew row was
 removed from the pending list. The whole sign-off of this layout is the release run's.
+
+The channel bound on X3's placement (the placement of L11, unchanged by these runs) passes every
+channel and the south row's cut, and finds 608 nets across the north row's cut against 602 free
+tracks. The routed layout of X3 crosses the line under the north row (y = 1,101.75 um) with 561
+vertical wire segments in the channels (354 on met2, 207 on met4), and global routing ended with
+no overflow: repair and the clock tree change the netlist after placement. The bound was first
+judged for whole rows at run F3 (590 against 602); it had not been run since run L6 moved the ring
+clock and reset pins into north channel 2. It is listed as open in the pending list, and the
+channel bound now reads that list.

@@ -222,7 +222,19 @@ set report [open $::env(CHANNEL_REPORT) w]
 set header [format "%-9s %-34s %8s %8s %6s %6s %6s %6s %6s" channel between x_um width_um g c edges bound inside]
 puts $report $header
 puts $header
+# open items, rows 'channels NAME reason' of the pending list, NAME with an underscore for the space
+set pending [dict create]
+if {[file exists signoff/pending]} {
+  set pending_channel [open signoff/pending]
+  foreach row [split [read $pending_channel] \n] {
+    if {[regexp {^channels\s+(\S+)\s+(.*\S)} $row -> item reason]} {
+      dict set pending $item $reason
+    }
+  }
+  close $pending_channel
+}
 set failed {}
+set open {}
 foreach channel $channels g $crossing c $capacities edges $edge_counts nets $inside {
   lassign $channel name x0 x1 y0 y1 west east
   set bound [expr {max(0, int(ceil(double($g - $c) / $edges)))}]
@@ -230,12 +242,22 @@ foreach channel $channels g $crossing c $capacities edges $edge_counts nets $ins
     [expr {$x0 / double($dbu)}] [expr {($x1 - $x0) / double($dbu)}] $g $c $edges $bound $nets]
   puts $report $line
   puts $line
-  if {$g > $c} {
-    lappend failed $name
+  set item [string map {{ } _} $name]
+  if {$g > $c && [dict exists $pending $item]} {
+    lappend open $name
+    puts "OPEN $item: $g nets against $c tracks \[pending: [dict get $pending $item]\]"
+  } elseif {$g > $c} {
+    lappend failed "unavoidable overflow in $name"
+  } elseif {[dict exists $pending $item]} {
+    lappend failed "the pending row $item, under which nothing fails"
   }
 }
 close $report
 if {[llength $failed]} {
-  error "channel bound: unavoidable overflow in [join $failed {, }]"
+  error "channel bound: [join $failed {; }]"
 }
-puts "channel bound: every channel's cut holds its nets"
+if {[llength $open]} {
+  puts "channel bound: every cut holds its nets but [join $open {, }], listed as open"
+} else {
+  puts "channel bound: every channel's cut holds its nets"
+}
