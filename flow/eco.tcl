@@ -678,6 +678,29 @@ proc route_patch {} {
   }
 }
 
+# nets that the change's routing left on detours (run E2: two nets of about 2 mm between pins some 350
+# um apart, which broke slew limits) are routed again, with the change's own diodes on them; the
+# start layout's cells, its diodes too, stay locked in place
+proc route_detours {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  lassign [reroute_detours $::start_places] rerouted removed
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $rerouted {
+    dict set ::touched $name 1
+  }
+  foreach name $removed {
+    dict unset ::added_cells $name
+  }
+}
+
 # extracted timing, slow corner with the maximum rules and fast with the minimum, from a DEF of the
 # patched layout
 proc extract {} {
@@ -699,6 +722,7 @@ set electrical_margin 0
 estimate_parasitics -placement
 repair_patch
 route_patch
+route_detours
 extract
 
 # new loads on an existing net can slow the paths through it that the change did not touch: on the
@@ -769,6 +793,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_patch
   }
   route_patch
+  route_detours
   extract
 }
 set router_violations [detailed_route_num_drvs]

@@ -35,7 +35,6 @@ report_worst_slack -min
 
 # antennas first, so that repair sees the diodes; the SRAM inputs carry a gate area in the run-time
 # view, so their nets are judged too
-set antenna_margin 30
 
 repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
 check_placement
@@ -71,43 +70,6 @@ proc extract_corners {} {
   }
   report_tns
   report_tns -min
-}
-
-# a fresh route for the nets on detours, in a pass of their own: the global router's passes around an
-# overflow leave some nets a few millimetres long (layout L11: a 70 um net ran 2,681 um), and with the
-# repairs' new cells in the same pass, their reroute overflowed again and left 18 such nets (run X2)
-proc reroute_detours {} {
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set detours [detoured_nets]
-    puts "route: [llength $detours] nets on detours"
-    if {![llength $detours]} {
-      return
-    }
-    # the net's diodes go with its wire, and antenna repair places new ones on the new route
-    global_route -start_incremental
-    foreach net $detours {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq $::diode_cell} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $::pnr_dir/8_route_drc.rpt \
-      -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
-    if {[check_antennas] > 0} {
-      global_route -start_incremental
-      repair_antennas $::diode_cell -ratio_margin $::antenna_margin -diode_only
-      detailed_placement
-      global_route -end_incremental
-      detailed_route -output_drc $::pnr_dir/8_route_drc.rpt \
-        -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
-    }
-  }
-  set detours [detoured_nets]
-  puts "route: [llength $detours] nets on detours after three passes"
 }
 
 # databases before extraction, which drops the router's patches

@@ -110,6 +110,50 @@ proc set_cut_resistance {} {
   }
 }
 
+# a fresh route for the nets on detours, in a pass of their own: the global router's passes around an
+# overflow leave some nets a few millimetres long (layout L11: a 70 um net ran 2,681 um), and with the
+# repairs' new cells in the same pass, their reroute overflowed again and left 18 such nets (run X2).
+# A net's diodes go with its wire, but those named in KEPT, and antenna repair places new ones on the
+# new route. Returns the rerouted nets' names and the removed diodes' names.
+set antenna_margin 30
+proc reroute_detours {{kept {}}} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  set rerouted {}
+  set removed {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set detours [detoured_nets]
+    puts "route: [llength $detours] nets on detours"
+    if {![llength $detours]} {
+      return [list $rerouted $removed]
+    }
+    global_route -start_incremental
+    foreach net $detours {
+      lappend rerouted [$net getName]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::diode_cell && ![dict exists $kept [$inst getName]]} {
+          lappend removed [$inst getName]
+          odb::dbInst_destroy $inst
+        }
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::pnr_dir/8_route_drc.rpt \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    if {[check_antennas] > 0} {
+      global_route -start_incremental
+      repair_antennas $::diode_cell -ratio_margin $::antenna_margin -diode_only
+      detailed_placement
+      global_route -end_incremental
+      detailed_route -output_drc $::pnr_dir/8_route_drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    }
+  }
+  puts "route: [llength [detoured_nets]] nets on detours after three passes"
+  return [list $rerouted $removed]
+}
+
 # extraction of a routed layout from its DEF, in a session of OpenROAD's extractor with the kit's
 # calibre rules and the cut resistances above, as sign-off extracts. The router's own extraction read
 # 7.4% more capacitance than sign-off's on layout S3, and on layout L11 -0.106 ns of setup and 1.45 ns
