@@ -1055,7 +1055,23 @@ to the core edge, is judged the same way, and its only cut is the line between t
 band. On the layout of run F3 the north row holds 590 nets against 602 tracks and the south row
 465 against 614. The bound is a necessary condition only. In run P1 it passed in a channel (193
 nets against 224) where the global route overflowed, so the global route's overflow and the
-channels' nets per um are checked as well.
+channels' nets per um are checked as well. The bound is taken on the placed netlist, before repair
+and the clock tree change it. On revision A's placement the north row holds 608 nets against 602
+tracks, since the ring clock and reset pins moved into north channel 2 (run L6), while its routed
+layout crosses that cut with 561 wire segments and routed without overflow (run X3). The row is
+listed as open: the north channels have no margin on this cut.
+
+Extraction and detours
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every routed layout is extracted by OpenROAD's extractor from the DEF, with the kit's calibre
+rules and cut resistances, as sign-off extracts. On one database the layout tool's own extraction
+read 0.21 ns less setup slack and 8% less slew on long nets than sign-off; with OpenROAD's, the
+flow's setup and hold equal sign-off's (run X3). After each detailed route, a net whose wire is
+over 500 um long and over four times the span of its pins (antenna diodes left out) has its wire
+and diodes removed and is routed in a pass of its own. The router's passes around an overflow left
+such nets behind: on layout L11 a three-pin net within 70 um ran 2,681 um and broke the slew limit
+(runs X1 and X2). The repair rounds after routing stop when slews and loads keep 5% of their limits.
 
 SRAM capture skew
 ~~~~~~~~~~~~~~~~~

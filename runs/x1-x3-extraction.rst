@@ -114,3 +114,6 @@ no overflow: repair and the clock tree change the netlist after placement. The b
 judged for whole rows at run F3 (590 against 602); it had not been run since run L6 moved the ring
 clock and reset pins into north channel 2. It is listed as open in the pending list, and the
 channel bound now reads that list.
+
+The flow gate, run by CI on X3's layout at commit 8052311, passes every item (setup +0.078 ns and hold +0.146 ns over both modes at both corners) and fails only on its
+pending row for negative setup, under which nothing fails any more; the row was removed.
