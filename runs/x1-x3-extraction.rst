@@ -117,3 +117,10 @@ channel bound now reads that list.
 
 The flow gate, run by CI on X3's layout at commit 8052311, passes every item (setup +0.078 ns and hold +0.146 ns over both modes at both corners) and fails only on its
 pending row for negative setup, under which nothing fails any more; the row was removed.
+
+A sign-off subset of the rounding change on X3's layout (``--only
+frozen,electrical,slack,parasitics,crossings,goals``, commit fb39277) passed crossings,
+electrical, parasitics and slack (setup +0.058 ns, hold +0.146 ns, 217 cells added, none moved),
+and failed frozen only because its except list named three revision A diodes that the change's
+sweep removes: sign-off does not count them as a change (``3 frozen.except names that match no
+change``), so they were taken off the list again.

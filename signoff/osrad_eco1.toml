@@ -17,8 +17,8 @@ gds = "$eco/final/osrad.gds"
 start = "$base/final/osrad.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-except = ["u_stage0.u_update.*", "g_stage1.u_stage1.u_update.*", "ANTENNA_160", "ANTENNA_161", "ANTENNA_319"]
-reason = "the rounding gives each stage's final adder in its update unit a new cone, so the old cone's gates there are removed, and the two registers of product bit 19 (scaled_flux[19]), which truncation had left unused, join the update unit's clock gate and scan chain; three antenna diodes of revision A (ANTENNA_160, ANTENNA_161 and ANTENNA_319) sat on nets of the removed cone and go with those nets; the goal below bounds the cells that the change adds or moves"
+except = ["u_stage0.u_update.*", "g_stage1.u_stage1.u_update.*"]
+reason = "the rounding gives each stage's final adder in its update unit a new cone, so the old cone's gates there are removed, and the two registers of product bit 19 (scaled_flux[19]), which truncation had left unused, join the update unit's clock gate and scan chain; the goal below bounds the cells that the change adds or moves"
 
 [[goal]]
 figure = "eco_cells_added_or_moved"
