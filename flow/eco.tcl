@@ -751,6 +751,30 @@ proc isolate {} {
       }
     }
   }
+  # nets that the change gave new loads and that now break a slew or load limit (run E2: an existing
+  # buffer in the north centre channel driving a new ring gate 470 um away at 2.7 ns of slew), where
+  # the existing driver stays as it is
+  set limit [sta::max_slew_check_limit]
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $nets $name]} {
+      continue
+    }
+    set driver NULL
+    set over 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+        set over 1
+      }
+    }
+    if {$over && $driver ne "NULL" && ![dict exists $::added_cells [[$driver getInst] getName]]} {
+      dict set nets $name $driver
+    }
+  }
   set count 0
   dict for {name driver} $nets {
     set loads {}
@@ -768,7 +792,7 @@ proc isolate {} {
     dict set ::added_cells [get_full_name $buffer] 1
     incr count
   }
-  puts "eco: $count nets on failing paths give their new loads a buffer"
+  puts "eco: $count nets on failing paths or over a slew limit give their new loads a buffer"
   return $count
 }
 
@@ -781,7 +805,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   global_route -start_incremental
-  if {!$timing_met && [isolate]} {
+  if {[isolate]} {
     legalize
     foreach name [dict keys $added_cells] {
       foreach iterm [[$block findInst $name] getITerms] {

@@ -95,6 +95,12 @@ difference).
      - +18%
      - +44%
 
+.. image:: x3-routed.png
+   :width: 600
+
+X3's routed layout (``make final-picture``): the two macro rows with their channels, and the
+band of logic between them.
+
 Sign-off subset (``--only placement,electrical,clocks,slack``) on X3's final layout, at commit
 3197612::
 
