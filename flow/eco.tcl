@@ -25,10 +25,43 @@ set channel [open $::env(ECO_PATCH_FILE)]
 set lines [split [string trim [read $channel]] \n]
 close $channel
 
+# nets that the change touched, and of those the ones still to be routed in this round: a round
+# routes only the nets that its own edits changed, since routing every touched net anew in each round
+# lengthened other long nets each time and the slew misses came and went (run E2: 14, 9, 16, 11)
 set touched [dict create]
+set dirty [dict create]
 proc touch {net} {
   if {$net ne "NULL" && ![$net isSpecial]} {
     dict set ::touched [$net getName] 1
+    dict set ::dirty [$net getName] 1
+  }
+}
+
+# master, place and orientation of each cell of the patch, and the nets of those that are new or
+# changed since such a snapshot
+proc patch_snapshot {} {
+  set snapshot [dict create]
+  foreach name [dict keys $::added_cells] {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set snapshot $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $snapshot
+}
+proc touch_changed {snapshot} {
+  foreach name [dict keys $::added_cells] {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      dict unset ::added_cells $name
+      continue
+    }
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
   }
 }
 
@@ -547,6 +580,7 @@ while {[llength $left]} {
     odb::dbInst_destroy $driver
   }
   dict unset touched [$net getName]
+  dict unset dirty [$net getName]
   odb::dbNet_destroy $net
 }
 puts "eco: [llength $removed] cells swept, [dict size $cells] gates of which $used_spares on spare cells, $inserted registers added to the scan chains"
@@ -596,6 +630,7 @@ foreach mode {shift func} {
 # is held dont_touch meanwhile, and locked too, since repair shifts dont_touch neighbours to make room.
 # The cells that repair adds join the patch.
 proc repair_patch {} {
+  set snapshot [patch_snapshot]
   set held {}
   set locked {}
   foreach inst [$::block getInsts] {
@@ -637,26 +672,18 @@ proc repair_patch {} {
     }
   }
   legalize
-  foreach name [dict keys $::added_cells] {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-      dict unset ::added_cells $name
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
-    }
-  }
+  touch_changed $snapshot
 }
 
 # wires of every net that gained or lost a pin are routed anew
 proc route_patch {} {
-  foreach name [dict keys $::touched] {
+  foreach name [dict keys $::dirty] {
     set net [$::block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set ::dirty [dict create]
   global_route -end_incremental
   set locked {}
   foreach inst [$::block getInsts] {
@@ -751,30 +778,6 @@ proc isolate {} {
       }
     }
   }
-  # nets that the change gave new loads and that now break a slew or load limit (run E2: an existing
-  # buffer in the north centre channel driving a new ring gate 470 um away at 2.7 ns of slew), where
-  # the existing driver stays as it is
-  set limit [sta::max_slew_check_limit]
-  foreach name [dict keys $::touched] {
-    set net [$::block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $nets $name]} {
-      continue
-    }
-    set driver NULL
-    set over 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-      set pin [get_pins -quiet [$iterm getName]]
-      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
-        set over 1
-      }
-    }
-    if {$over && $driver ne "NULL" && ![dict exists $::added_cells [[$driver getInst] getName]]} {
-      dict set nets $name $driver
-    }
-  }
   set count 0
   dict for {name driver} $nets {
     set loads {}
@@ -792,12 +795,59 @@ proc isolate {} {
     dict set ::added_cells [get_full_name $buffer] 1
     incr count
   }
-  puts "eco: $count nets on failing paths or over a slew limit give their new loads a buffer"
+  puts "eco: $count nets on failing paths give their new loads a buffer"
   return $count
 }
 
+# a net that the change rerouted and that now breaks a slew or load limit under an existing driver
+# (run E2: buffers in a north channel driving window registers and the new multiplexers in the band,
+# 0.47 pF on a clkbuf_4 and 2.2 ns of slew) is split by a new buffer for all its loads, where the
+# route turns from the driver's column into the loads' row, so that each part carries about half
+proc split_nets {} {
+  set limit [sta::max_slew_check_limit]
+  set count 0
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set over 0
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [$iterm getName]]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $pin
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+        set over 1
+      }
+    }
+    if {!$over || $driver eq "NULL" || ![llength $loads] || [dict exists $::added_cells [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [centre [$driver getInst]] x
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set buffer [insert_buffer -buffer_cell $::split_buffer -load_pins $loads \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name $::env(ECO_TAG)_split -net_name $::env(ECO_TAG)_split]
+    dict set ::added_cells [get_full_name $buffer] 1
+    incr count
+  }
+  puts "eco: $count nets over a slew limit split by a buffer"
+  return $count
+}
+set split_buffer sky130_fd_sc_hd__buf_4
+
 set isolation_buffer sky130_fd_sc_hd__buf_2
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set timing_met [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0}]
   set electrical_met [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
   puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
@@ -805,13 +855,10 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   global_route -start_incremental
-  if {[isolate]} {
+  set snapshot [patch_snapshot]
+  if {(!$timing_met && [isolate]) || (!$electrical_met && [split_nets])} {
     legalize
-    foreach name [dict keys $added_cells] {
-      foreach iterm [[$block findInst $name] getITerms] {
-        touch [$iterm getNet]
-      }
-    }
+    touch_changed $snapshot
   } else {
     set setup_margin 0.0
     repair_patch
