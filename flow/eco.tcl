@@ -646,8 +646,24 @@ proc repair_patch {} {
       lappend locked $inst
     }
   }
+  # nets on paths that miss setup are free for new buffers too, with their drivers held as they are
+  # (run E2: one endpoint of the rounding cone 0.013 ns short after the beam-edge change, on nets
+  # that the change did not touch)
+  set on_failing [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        set iterm [$::block findITerm [get_full_name $pin]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set on_failing [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
   foreach net [$::block getNets] {
-    set free [expr {[dict exists $::touched [$net getName]] && [$net getSigType] ne "CLOCK"}]
+    set free [expr {([dict exists $::touched [$net getName]] || [dict exists $on_failing [$net getName]])
+      && [$net getSigType] ne "CLOCK"}]
     if {!$free && ![$net isDoNotTouch] && ![$net isSpecial]} {
       $net setDoNotTouch 1
       lappend held $net
@@ -799,16 +815,20 @@ proc isolate {} {
   return $count
 }
 
-# a net that the change rerouted and that now breaks a slew or load limit under an existing driver
-# (run E2: buffers in a north channel driving window registers and the new multiplexers in the band,
-# 0.47 pF on a clkbuf_4 and 2.2 ns of slew) is split by a new buffer for all its loads, where the
-# route turns from the driver's column into the loads' row, so that each part carries about half
+# a net that now breaks a slew or load limit under a driver of the start layout is split by a new
+# buffer for all its loads, halfway along the path from the driver down its column and along the
+# loads' row, so that each part carries about half the wire (run E2: buffers in a north channel
+# driving window registers and the new multiplexers in the band, 0.47 pF on a clkbuf_4 and 2.2 ns
+# of slew; and a net that the change did not touch, whose driver's input it slowed, 94 fF on a
+# clkbuf_1). The start layout's cells stay as they are.
 proc split_nets {} {
+  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    return 0
+  }
   set limit [sta::max_slew_check_limit]
   set count 0
-  foreach name [dict keys $::touched] {
-    set net [$::block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
       continue
     }
     set driver NULL
@@ -820,28 +840,40 @@ proc split_nets {} {
       set pin [get_pins -quiet [$iterm getName]]
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+        if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+          set over 1
+        }
       } elseif {[$iterm isInputSignal]} {
         lappend loads $pin
         lassign [centre [$iterm getInst]] x y
         lappend xs $x
         lappend ys $y
-      }
-      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
-        set over 1
+        if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+          set over 1
+        }
       }
     }
     if {!$over || $driver eq "NULL" || ![llength $loads] || [dict exists $::added_cells [[$driver getInst] getName]]} {
       continue
     }
-    lassign [centre [$driver getInst]] x
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [centre [$driver getInst]] x0 y0
+    set x1 [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y1 [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set half [expr {(abs($y1 - $y0) + abs($x1 - $x0)) / 2.0}]
+    if {$half <= abs($y1 - $y0)} {
+      set place [list $x0 [expr {$y0 + ($y1 >= $y0 ? $half : -$half)}]]
+    } else {
+      set rest [expr {$half - abs($y1 - $y0)}]
+      set place [list [expr {$x0 + ($x1 >= $x0 ? $rest : -$rest)}] $y1]
+    }
     set buffer [insert_buffer -buffer_cell $::split_buffer -load_pins $loads \
-      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -location [lmap value $place {expr {$value / double($::dbu)}}] \
       -buffer_name $::env(ECO_TAG)_split -net_name $::env(ECO_TAG)_split]
     dict set ::added_cells [get_full_name $buffer] 1
+    puts "eco: [$net getName] split at ([join [lmap value $place {format %.1f [expr {$value / double($::dbu)}]}] {, }])"
     incr count
   }
-  puts "eco: $count nets over a slew limit split by a buffer"
+  puts "eco: $count nets over a slew or load limit split by a buffer"
   return $count
 }
 set split_buffer sky130_fd_sc_hd__buf_4
