@@ -50,7 +50,7 @@ the touched nets.
      - as 3, and each round routes only the nets that its own edits changed
      - 14/3, 6/2, 3/1
      - 251 cells added, none moved, 9 removed, 592 nets rerouted; sign-off subset below
-   * - 5 (commit @E2C5@)
+   * - 5 (commit 6d1bf83)
      - as 4, and the split takes any net over a limit under a start layout driver, at half the
        path from the driver along its column and the loads' row; nets on paths that miss setup are
        free for new buffers in the repair
