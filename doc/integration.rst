@@ -47,8 +47,10 @@ the timing views and the SPEF differ by the changed cones.
        the parasitics name their pins.
      - the final database
    * - ``osrad_ss_100C_1v60.spef``, ``osrad_tt_025C_1v80.spef``, ``osrad_ff_n40C_1v95.spef``
-     - parasitics, extracted with the PDK's maximum, nominal and minimum rules
-     - the final extraction of the layout flow
+     - parasitics, extracted with the PDK's maximum, nominal and minimum calibre rules and the
+       kit's cut resistances
+     - the final extraction of the layout flow, by OpenROAD's extractor from the final DEF, as the
+       sign-off command extracts
    * - ``osrad_func.sdc``, ``osrad_shift.sdc``
      - the constraints of each mode as they apply to the final layout, written out in full, so
        they need none of the project's own constraint files

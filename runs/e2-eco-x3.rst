@@ -89,5 +89,7 @@ Sign-off subset of attempt 5 (the same checks)::
     figures: period_ns=10 setup_slack_ns=0.0617 hold_slack_ns=0.14636
 
 Electrical and slack now fail only on the pending rows that attempt 4 had needed; the rows were
-removed. A release run of attempt 4 (commit fb44dad) was stopped after its layout stages, before
+removed. Sign-off's own figures for attempt 5: 254 cells added, 7 removed, none resized or moved,
+1,684 nets rerouted (the stage's own report counts 258, 9 and 596; where the two counts part was
+not examined). A release run of attempt 4 (commit fb44dad) was stopped after its layout stages, before
 any sign-off, to build attempt 5 instead (run R2).

@@ -158,3 +158,23 @@ standard-cell area of the scan-inserted netlist. Each run has a record beside th
      - 0
      - 737,677 (placed)
      - :doc:`r1-release`
+   * - X1 to X3
+     - e5692b7 to 3197612
+     - GDS, sign-off subset
+     - +0.078
+     - 0
+     - +0.146
+     - 0
+     - 0 router
+     - 737,020 (placed)
+     - :doc:`x1-x3-extraction`
+   * - E2
+     - fb39277 to 6d1bf83 (on layout X3)
+     - both engineering changes, sign-off subsets
+     - +0.058 and +0.062
+     - 0
+     - +0.146
+     - 0
+     - 0 router
+     - 217 and 258 cells added, none moved
+     - :doc:`e2-eco-x3`
