@@ -1057,9 +1057,10 @@ band. On the layout of run F3 the north row holds 590 nets against 602 tracks an
 nets against 224) where the global route overflowed, so the global route's overflow and the
 channels' nets per um are checked as well. The bound is taken on the placed netlist, before repair
 and the clock tree change it. On revision A's placement the north row holds 608 nets against 602
-tracks, since the ring clock and reset pins moved into north channel 2 (run L6), while its routed
-layout crosses that cut with 561 wire segments and routed without overflow (run X3). The row is
-listed as open: the north channels have no margin on this cut.
+tracks (627 after the clock tree), since the ring clock and reset pins moved into north channel 2
+(run L6), while its routed layout crosses that cut with 561 wire segments in the channels and routed
+without overflow (run X3). The gap is not explained, and the row is listed as open: the north
+channels have no margin on this cut.
 
 Extraction and detours
 ~~~~~~~~~~~~~~~~~~~~~~

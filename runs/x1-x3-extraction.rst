@@ -118,8 +118,12 @@ tracks. The routed layout of X3 crosses the line under the north row (y = 1,101.
 vertical wire segments in the channels (354 on met2, 207 on met4), and global routing ended with
 no overflow: repair and the clock tree change the netlist after placement. The bound was first
 judged for whole rows at run F3 (590 against 602); it had not been run since run L6 moved the ring
-clock and reset pins into north channel 2. It is listed as open in the pending list, and the
-channel bound now reads that list.
+clock and reset pins into north channel 2. On the netlist after the clock tree, which is the one
+that global routing takes, the same cut reads 627 nets against 602 tracks. That more nets cross
+the cut than it has free tracks, while the routed layout shows no overflow and 561 segments in the
+channels, is not explained: either the bound's capacity (the global router's free tracks of the
+two gcell rows at the cut) or its placement of the SRAM pins' terminals is off. The row is listed
+as open in the pending list, and the channel bound now reads that list.
 
 The flow gate, run by CI on X3's layout at commit 8052311, passes every item (setup +0.078 ns and hold +0.146 ns over both modes at both corners) and fails only on its
 pending row for negative setup, under which nothing fails any more; the row was removed.
