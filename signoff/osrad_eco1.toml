@@ -46,7 +46,7 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 
 # the same settings as revision A's configuration
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco1/tests/cases"
 from_ns = "busy_from_ns"
 to_ns = "busy_to_ns"
 
