@@ -178,3 +178,13 @@ standard-cell area of the scan-inserted netlist. Each run has a record beside th
      - 0 router
      - 217 and 258 cells added, none moved
      - :doc:`e2-eco-x3`
+   * - R2
+     - e0145f1 (clean clone)
+     - release run: revision A and both changes, whole sign-off and own checks
+     - +0.078 (A), +0.058 (rounding), +0.062 (B)
+     - 0
+     - +0.146
+     - 0
+     - 0
+     - 737,019 (placed, revision A)
+     - :doc:`r2-release`
