@@ -1100,8 +1100,13 @@ beside each stage's final adder and beside the ring register file. Their inputs 
 they are kept from optimization. The changes were estimated at about 130 cells (rounding) and
 about 215 cells (beam-edge replication, 96 window bits a stage and the new register bit), under the
 limit of 300 added or moved cells each. On the database of run S3 the layout stage of the changes
-added 205 and 261 cells and moved none (run E0), repair buffers and antenna diodes included. The
+added 205 and 261 cells and moved none (run E0), repair buffers and antenna diodes included; on
+revision A's final database (release run R2) sign-off counts 232 cells added for the rounding and
+254 for both changes, none moved. The
 stage compares the start netlist with the resynthesized patched netlist, fixes each changed
 endpoint with one gate at an input of its existing cone where a solver proves that enough, copies
 the rest of the new cones, places the new cells by legalization with every other cell held, and
-reroutes only the touched nets.
+reroutes only the touched nets. Where a net then breaks a slew or load limit under a driver of
+revision A, a new buffer splits it halfway along its path; where a path misses setup, its nets are
+open to new buffers while their drivers stay; each round routes only the nets that it changed
+(run E2).

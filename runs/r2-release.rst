@@ -113,3 +113,22 @@ All ran in R2 after the three sign-off runs, and all passed but for the one open
        ring register map, each read back by the view checks
 
 ``make signoff`` ended with exit 1, for the two changes' SIGNOFF FAIL above.
+
+R3: revision B with the corrected configuration
+-----------------------------------------------
+
+After R2, the sign-off command ran whole on ``signoff/osrad_revb.toml`` with ``--record`` in the
+working checkout at commit ab69189 (the configuration fix), on the revision B database that make
+had built there from the change stage of commit 6d1bf83. R2 rebuilt that database from e0145f1,
+whose layout scripts are the same, with the same stage figures (258 cells added, 596 nets
+rerouted) and the same sign-off figures (setup +0.0617 ns, hold +0.146356 ns, 254 cells added,
+1,684 nets rerouted). Here the lock folder is beside the checkout, so the lock was compared too.
+
+.. code-block:: text
+
+   SIGNOFF PASS osrad_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+   lock files: 0 of 1 locked files are missing or changed
+   power 278.7 mW (SRAMs 138.4 mW); ir 0.500% VGND; goals 254 (at most 300)
+
+The rounding change alone (``osrad_eco1``) was not run whole again with the corrected
+configuration: in R2 it passed every check but power and IR, and those two passed in their rerun.

@@ -188,3 +188,13 @@ standard-cell area of the scan-inserted netlist. Each run has a record beside th
      - 0
      - 737,019 (placed, revision A)
      - :doc:`r2-release`
+   * - R3
+     - ab69189 (working checkout; database as R2's)
+     - whole sign-off of revision B, corrected configuration
+     - +0.062
+     - 0
+     - +0.146
+     - 0
+     - 0
+     - 254 cells added, none moved
+     - :doc:`r2-release`

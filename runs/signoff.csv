@@ -46,6 +46,7 @@ osrad_revb,exceptions,10
 osrad_revb,hold_slack_ns,0.146356
 osrad_revb,max_delays_ns,15
 osrad_revb,period_ns,10
+osrad_revb,power_mw,278.656
 osrad_revb,setup_slack_ns,0.0617
 osrad_revb,synth_cells,68732
 osrad_revb,timed_endpoints,49041
