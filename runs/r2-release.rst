@@ -132,3 +132,18 @@ rerouted) and the same sign-off figures (setup +0.0617 ns, hold +0.146356 ns, 25
 
 The rounding change alone (``osrad_eco1``) was not run whole again with the corrected
 configuration: in R2 it passed every check but power and IR, and those two passed in their rerun.
+
+Release bars
+------------
+
+``signoff run --release`` then ran on ``signoff/osrad.toml`` and ``signoff/osrad_revb.toml`` side by
+side (8 jobs each) in the working checkout at commit 6d34c8c, on the same databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS osrad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS osrad_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Both compared the lock and the figures recorded in ``runs/signoff.csv``. Release 1.0 is not
+declared on these runs: the release asks for one ``make signoff`` from a clean checkout that passes
+on both revisions, and R2's revision B verdict was FAIL on the configuration fixed since.
