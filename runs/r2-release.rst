@@ -130,8 +130,12 @@ rerouted) and the same sign-off figures (setup +0.0617 ns, hold +0.146356 ns, 25
    lock files: 0 of 1 locked files are missing or changed
    power 278.7 mW (SRAMs 138.4 mW); ir 0.500% VGND; goals 254 (at most 300)
 
-The rounding change alone (``osrad_eco1``) was not run whole again with the corrected
-configuration: in R2 it passed every check but power and IR, and those two passed in their rerun.
+The rounding change alone (``osrad_eco1``) then ran whole the same way, at commit 5d02489 on the
+database that R2 rebuilt identically (232 cells added, setup +0.058 ns):
+
+.. code-block:: text
+
+   SIGNOFF PASS osrad_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Release bars
 ------------

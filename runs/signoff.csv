@@ -29,6 +29,7 @@ osrad_eco1,exceptions,10
 osrad_eco1,hold_slack_ns,0.146174
 osrad_eco1,max_delays_ns,15
 osrad_eco1,period_ns,10
+osrad_eco1,power_mw,277.002
 osrad_eco1,setup_slack_ns,0.058466
 osrad_eco1,synth_cells,68562
 osrad_eco1,timed_endpoints,49012
