@@ -130,7 +130,7 @@ rerouted) and the same sign-off figures (setup +0.0617 ns, hold +0.146356 ns, 25
    lock files: 0 of 1 locked files are missing or changed
    power 278.7 mW (SRAMs 138.4 mW); ir 0.500% VGND; goals 254 (at most 300)
 
-The rounding change alone (``osrad_eco1``) then ran whole the same way, at commit 5d02489 on the
+The rounding change alone (``osrad_eco1``) then ran whole the same way, at commit 880aea7 on the
 database that R2 rebuilt identically (232 cells added, setup +0.058 ns):
 
 .. code-block:: text
