@@ -7,7 +7,7 @@ SRAM_GDS = $(SRAM_REF)/gds/$(SRAM).gds
 BACK_ENV = $(PNR_ENV) FINAL_DIR=$(FINAL_DIR)
 BACK_SDC = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/osrad_common.sdc
 
-.PHONY: cts route finish gds sram-skew final-picture
+.PHONY: cts route finish gds sram-skew cut-crossings final-picture
 
 $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(BACK_SDC)
 	$(BACK_ENV) $(BACK_RUN) -log $(PNR_DIR)/7_cts.log flow/cts.tcl
@@ -39,6 +39,14 @@ $(FINAL_DIR)/sram_skew.rpt: $(FINAL_DIR)/osrad.def scripts/sram_skew.tcl $(FLOW_
 	mv $@.part $@
 
 sram-skew: $(PNR_DIR)/sram_skew.rpt $(FINAL_DIR)/sram_skew.rpt
+
+# the final layout's wires across each macro row's cut, beside the channel bound's track counts
+$(FINAL_DIR)/cut_crossings.rpt: $(FINAL_DIR)/osrad.def scripts/cut_crossings.tcl $(FLOW_SETTINGS)
+	$(BACK_ENV) CUT_DB=$(FINAL_DIR)/osrad.odb CUT_REPORT=$@.part \
+	  $(BACK_RUN) -log $(FINAL_DIR)/cut_crossings.log scripts/cut_crossings.tcl
+	mv $@.part $@
+
+cut-crossings: $(FINAL_DIR)/cut_crossings.rpt
 
 $(FINAL_DIR)/osrad.png: $(FINAL_DIR)/osrad.def scripts/picture.tcl
 	$(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(PICTURE_RUN) scripts/picture.tcl

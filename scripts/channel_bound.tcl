@@ -126,14 +126,18 @@ proc free_tracks {layer i j} {
   return [expr {max(0, int([$::grid getCapacity $layer $i $j] - [$::grid getUsage $layer $i $j]))}]
 }
 proc edge_capacity {layer i j k l} {
-  return [expr {min([free_tracks $layer $i $j], [free_tracks $layer $k $l])}]
+  set tracks [expr {min([free_tracks $layer $i $j], [free_tracks $layer $k $l])}]
+  dict incr ::layer_capacity [$layer getName] $tracks
+  return $tracks
 }
 set capacities {}
 set edge_counts {}
+set layer_capacities {}
 foreach span $spans {
   lassign $span i0 i1 j0 j1
   set capacity 0
   set edges 0
+  set ::layer_capacity [dict create]
   for {set j $j0} {$j <= $j1} {incr j} {
     foreach {i k} [list [expr {$i0 - 1}] $i0 $i1 [expr {$i1 + 1}]] {
       if {$i < 0 || $k >= $columns} {
@@ -158,6 +162,7 @@ foreach span $spans {
   }
   lappend capacities $capacity
   lappend edge_counts $edges
+  lappend layer_capacities $::layer_capacity
 }
 
 # terminals: pins of cells and ports where they lie, pins of macros just outside the edge they sit on
@@ -235,13 +240,21 @@ if {[file exists signoff/pending]} {
 }
 set failed {}
 set open {}
-foreach channel $channels g $crossing c $capacities edges $edge_counts nets $inside {
+foreach channel $channels g $crossing c $capacities edges $edge_counts nets $inside \
+  by_layer $layer_capacities {
   lassign $channel name x0 x1 y0 y1 west east
   set bound [expr {max(0, int(ceil(double($g - $c) / $edges)))}]
   set line [format "%-9s %-34s %8.1f %8.1f %6d %6d %6d %6d %6d" $name "$west | $east" \
     [expr {$x0 / double($dbu)}] [expr {($x1 - $x0) / double($dbu)}] $g $c $edges $bound $nets]
   puts $report $line
   puts $line
+  # the cut's free tracks layer by layer, at the tracks' pitch, which the routed layout's crossings
+  # are compared with
+  set layers {}
+  dict for {layer_name tracks} $by_layer {
+    lappend layers "$layer_name $tracks"
+  }
+  puts $report "          tracks by layer: [join $layers {, }]"
   set item [string map {{ } _} $name]
   if {$g > $c && [dict exists $pending $item]} {
     lappend open $name
