@@ -1057,10 +1057,17 @@ band. On the layout of run F3 the north row holds 590 nets against 602 tracks an
 nets against 224) where the global route overflowed, so the global route's overflow and the
 channels' nets per um are checked as well. The bound is taken on the placed netlist, before repair
 and the clock tree change it. On revision A's placement the north row holds 608 nets against 602
-tracks (627 after the clock tree), since the ring clock and reset pins moved into north channel 2
-(run L6), while its routed layout crosses that cut with 561 wire segments in the channels and routed
-without overflow (run X3). The gap is not explained, and the row is listed as open: the north
-channels have no margin on this cut.
+tracks (420 on met2, 182 on met4; 627 nets after the clock tree), since the ring clock and reset
+pins moved into north channel 2 (run L6). The row is open, and its cause is known (run X4): the
+global router did not converge on the tracks anywhere near this density (1,870 tracks over at
+best) and routed met3 and met4 at the least pitch that their rules allow (0.615 um against 0.68
+and 0.92 um), which still left 61 gcell edges over capacity, the tightest in north channel 5.
+Detailed routing resolved them, with 207 met4 wires across the north cut against its 182 met4
+tracks and 69 wrong-way jogs on met1 and met3. The layout therefore depends on routing below the
+upper layers' track pitch, and the north channels have no margin on this cut. A floorplan that
+routes on the tracks needs about 90 more vertical tracks across the cut, which the outline does
+not have; taking the ring pins out of the north row would free about 105, and changes the pin
+order.
 
 Extraction and detours
 ~~~~~~~~~~~~~~~~~~~~~~

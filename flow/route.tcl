@@ -27,7 +27,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers
 set_placement_padding -masters $tie_master -left 1 -right 1
 
-# global route, which stops on any overflow
+# global route; where the tracks can't carry the wires the router routes met3 and met4 at the least
+# pitch that their rules allow, and an overflow left after that goes on to detailed routing, whose
+# violations the finish stage reports and sign-off's DRC judges
 global_route -verbose -congestion_report_file $pnr_dir/8_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -5,6 +5,11 @@ One row per run that decided something. Slack is at ss_100C_1v60 in the ``func``
 derates and 0.3 ns setup uncertainty; before the clock tree the clocks are ideal. Area is the
 standard-cell area of the scan-inserted netlist. Each run has a record beside this table.
 
+Overflow is what the global route ended with. Run X4 found that on revision A's final layout it
+ended with 61 gcell edges over capacity, after routing met3 and met4 below their track pitch,
+where the rows of X1 to X3, R2 and R3 had said 0; they are corrected. The other rows that say 0
+were not read again: their logs were not kept.
+
 .. list-table::
    :header-rows: 1
 
@@ -164,7 +169,7 @@ standard-cell area of the scan-inserted netlist. Each run has a record beside th
      - +0.078
      - 0
      - +0.146
-     - 0
+     - 61 gcell edges (X4)
      - 0 router
      - 737,020 (placed)
      - :doc:`x1-x3-extraction`
@@ -184,7 +189,7 @@ standard-cell area of the scan-inserted netlist. Each run has a record beside th
      - +0.078 (A), +0.058 (rounding), +0.062 (B)
      - 0
      - +0.146
-     - 0
+     - 61 gcell edges (X4)
      - 0
      - 737,019 (placed, revision A)
      - :doc:`r2-release`
@@ -194,7 +199,17 @@ standard-cell area of the scan-inserted netlist. Each run has a record beside th
      - +0.062
      - 0
      - +0.146
-     - 0
+     - revision A's 61 gcell edges (X4); the change's incremental route 185 edges over the router's adjusted capacity, all with free tracks (its log)
      - 0
      - 254 cells added, none moved
      - :doc:`r2-release`
+   * - X4
+     - dd736c2 (working checkout; databases as R2's)
+     - measurement of the row cuts on the routed layout, channel bound by layer
+     - +0.078
+     - 0
+     - +0.146
+     - 61 gcell edges
+     - 0 router
+     - 737,019 (placed, revision A)
+     - :doc:`x4-row-cut`

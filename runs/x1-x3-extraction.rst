@@ -116,14 +116,18 @@ The channel bound on X3's placement (the placement of L11, unchanged by these ru
 channel and the south row's cut, and finds 608 nets across the north row's cut against 602 free
 tracks. The routed layout of X3 crosses the line under the north row (y = 1,101.75 um) with 561
 vertical wire segments in the channels (354 on met2, 207 on met4), and global routing ended with
-no overflow: repair and the clock tree change the netlist after placement. The bound was first
+no overflow (corrected by run X4: global routing ended with 61 gcell edges over capacity, after
+routing met3 and met4 below their track pitch; detailed routing resolved them): repair and the
+clock tree change the netlist after placement. The bound was first
 judged for whole rows at run F3 (590 against 602); it had not been run since run L6 moved the ring
 clock and reset pins into north channel 2. On the netlist after the clock tree, which is the one
 that global routing takes, the same cut reads 627 nets against 602 tracks. That more nets cross
 the cut than it has free tracks, while the routed layout shows no overflow and 561 segments in the
 channels, is not explained: either the bound's capacity (the global router's free tracks of the
 two gcell rows at the cut) or its placement of the SRAM pins' terminals is off. The row is listed
-as open in the pending list, and the channel bound now reads that list.
+as open in the pending list, and the channel bound now reads that list. (Run X4 found the cause:
+the layout crosses the cut with met4 wires packed below their track pitch and with wrong-way jogs,
+which the bound's track model does not have.)
 
 The flow gate, run by CI on X3's layout at commit 8052311, passes every item (setup +0.078 ns and hold +0.146 ns over both modes at both corners) and fails only on its
 pending row for negative setup, under which nothing fails any more; the row was removed.
