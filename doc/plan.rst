@@ -1108,7 +1108,7 @@ they are kept from optimization. The changes were estimated at about 130 cells (
 about 215 cells (beam-edge replication, 96 window bits a stage and the new register bit), under the
 limit of 300 added or moved cells each. On the database of run S3 the layout stage of the changes
 added 205 and 261 cells and moved none (run E0), repair buffers and antenna diodes included; on
-revision A's final database (release run R2) sign-off counts 232 cells added for the rounding and
+revision A's final database (release runs R2 and R4) sign-off counts 232 cells added for the rounding and
 254 for both changes, none moved. The
 stage compares the start netlist with the resynthesized patched netlist, fixes each changed
 endpoint with one gate at an input of its existing cone where a solver proves that enough, copies

@@ -213,3 +213,13 @@ were not read again: their logs were not kept.
      - 0 router
      - 737,019 (placed, revision A)
      - :doc:`x4-row-cut`
+   * - R4
+     - 7d3b264 (clean clone); release 1.0
+     - release run: revision A and both changes, whole sign-off with the lock, own checks, release bars
+     - +0.078 (A), +0.058 (rounding), +0.062 (B)
+     - 0
+     - +0.146
+     - 61 gcell edges (layout as R2's, X4)
+     - 0
+     - 737,019 (placed, revision A)
+     - :doc:`r4-release`
