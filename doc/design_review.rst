@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reads that had only the requirements and the plan,
 each fault shown by a failing case. A second read of the plan and the requirements added cases
-S1 to S4. Cases B1 to B7 were found while the design was built and laid out. The floorplan at
+S1 to S4. Cases B1 to B8 were found while the design was built and laid out. The floorplan at
 the 58% outline had a read of its own (F1 to F5), with only the requirements and the plan's Floorplan
 section, and so had the two engineering changes (E1 to E6), with the requirements, their
 specification and the change plan. Every row below changed the plan or the design, or gives the
@@ -178,6 +178,18 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
        of that sweep (seed 1), outside the specification, the run failed on the mutant
        (STATS_SEQUENCE0 rose after the reset) and passed on the design. Mutation check at commit
        ff59b31: survivor.
+   * - B8
+     - The channel bound found 608 nets across the north macro row's cut (627 after the clock
+       tree) against 602 free tracks, while the layout routed and signed off. Global routing had
+       not converged on the tracks and had routed met3 and met4 below their track pitch, leaving
+       61 gcell edges over capacity that detailed routing resolved; the north cut carries 207
+       met4 wires against 182 met4 tracks and 69 wrong-way jogs.
+     - medium
+     - None in the layout: about 90 more vertical tracks would be needed across the cut, which
+       the outline does not have, and moving the ring pins changes the pin order. The row is open
+       in the pending list, the route stage's comment no longer says that global routing stops on
+       overflow, and the records that said the global route ended without overflow are corrected.
+     - channel bound and ``make cut-crossings`` (run X4)
    * - F1
      - The south centre channel's 36 clock, reset and test pins were left out of its net count, so
        by the plan's own figures it carried 115 nets in 34.1 um, 3.37 per um against the 2.75 limit.

@@ -98,7 +98,11 @@ cut (627 nets after the clock tree with a 10% margin, against 602), about 28 um 
 3.26 tracks per um, which the outline, 14,000 um² under its limit, does not have. Taking the ring
 pins out of the north row, for example onto the west and east edges beside the band, would take
 about 105 nets off the cut; it changes the pin order, which revision B holds frozen, so it waits
-for a new revision. This was not tried.
+for a new revision. This was not tried. On the tracks even a cut without met4 straps and with
+channels aligned to the gcells would hold about 688 vertical tracks (211.5 um of channel at 0.46
+and 0.92 um), short of 627 nets with a 10% margin. Declaring met3 and met4 tracks at the 0.615 um
+pitch that the router already uses would give the global router the same capacity as the wires
+have (about 693 tracks on this cut); it changes every route of the block, and was not tried.
 
 The cut-crossings measurement stops when it has nothing to measure: given the placed database
 without wires as the final one, it stopped with ``cut crossings: osrad.odb has no gcell grid``.
