@@ -124,6 +124,14 @@ side (7 cores each) in the same clone, on R4's databases:
    SIGNOFF PASS osrad: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS osrad_revb: 31 passed; not applicable: rebuilt, levels, faults
 
+After the release
+-----------------
+
+A clean clone of commit 49d08d4 (the release record, with the row-cut measurement and the corrected
+route stage comment) ran ``make finish eco1 revb``: the final DEFs of revision A, the rounding
+change and revision B equal R4's byte for byte (``5e2396a1...``, ``0c11c2d1...``, ``7018ea67...``).
+``.ci/run`` in another clean clone of that commit took 15 min 46 s: 13 passed, 0 failed.
+
 Not covered
 -----------
 
