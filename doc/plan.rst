@@ -1067,7 +1067,10 @@ tracks and 69 wrong-way jogs on met1 and met3. The layout therefore depends on r
 upper layers' track pitch, and the north channels have no margin on this cut. A floorplan that
 routes on the tracks needs about 90 more vertical tracks across the cut, which the outline does
 not have; taking the ring pins out of the north row would free about 105, and changes the pin
-order.
+order. Declaring met3 and met4 tracks at 0.615 um (run X5, a trial not adopted) makes the cut hold
+(598 nets against 693 tracks), but global routing then still ends with 48 gcell edges over
+capacity, in north channel 5 beside the east end macro and where the ring pins enter channels 2
+and 4, and the route stage stops there. A next floorplan needs both.
 
 Extraction and detours
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -223,3 +223,13 @@ were not read again: their logs were not kept.
      - 0
      - 737,019 (placed, revision A)
      - :doc:`r4-release`
+   * - X5
+     - 49d08d4 with the upper layers' tracks at 0.615 um (trial, not adopted)
+     - global route
+     - +0.19 (global route)
+     - 0
+     - +0.15 (global route)
+     - 48 gcell edges; the stage stopped
+     - not run
+     - placement of the trial
+     - :doc:`x5-upper-tracks`

@@ -102,7 +102,9 @@ for a new revision. This was not tried. On the tracks even a cut without met4 st
 channels aligned to the gcells would hold about 688 vertical tracks (211.5 um of channel at 0.46
 and 0.92 um), short of 627 nets with a 10% margin. Declaring met3 and met4 tracks at the 0.615 um
 pitch that the router already uses would give the global router the same capacity as the wires
-have (about 693 tracks on this cut); it changes every route of the block, and was not tried.
+have (about 693 tracks on this cut); it changes every route of the block. Run X5 tried it at
+global route: the cut then holds, and the global route still ends over capacity in north
+channel 5 and at the ring pins' entries.
 
 The cut-crossings measurement stops when it has nothing to measure: given the placed database
 without wires as the final one, it stopped with ``cut crossings: osrad.odb has no gcell grid``.
