@@ -189,7 +189,7 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
        the outline does not have, and moving the ring pins changes the pin order. The row is open
        in the pending list, the route stage's comment no longer says that global routing stops on
        overflow, and the records that said the global route ended without overflow are corrected.
-     - channel bound and ``make cut-crossings`` (run X4)
+     - channel bound and ``make cut-crossings`` (run X4); trial of the tracks at 0.615 um (run X5)
    * - F1
      - The south centre channel's 36 clock, reset and test pins were left out of its net count, so
        by the plan's own figures it carried 115 nets in 34.1 um, 3.37 per um against the 2.75 limit.
