@@ -31,8 +31,9 @@ set_load 0.020 [get_ports {m_axis_tdata m_axis_tvalid m_axis_tlast m_axis_tuser}
 set_load 0.020 [get_ports {ring_in_ready ring_out_valid ring_out_write ring_out_done ring_out_addr ring_out_data}]
 set_load 0.020 [get_ports scan_out]
 
-# the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets at the slow corner;
-# those pins are held to the cells' own limit instead, set here for the whole design
+# the SRAM view limits its address and mask pins to 0.04 ns, which no cell meets at the slow corner.
+# The design is held to the cells' own limit here; the layout holds every SRAM signal input to 0.5 ns
+# through its run-time view of the SRAM, since pins can't carry a limit in the SDC.
 set_max_transition 1.5 [current_design]
 
 # port budgets count from the mean clock arrival at the registers

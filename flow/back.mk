@@ -7,7 +7,7 @@ SRAM_GDS = $(SRAM_REF)/gds/$(SRAM).gds
 BACK_ENV = $(PNR_ENV) FINAL_DIR=$(FINAL_DIR)
 BACK_SDC = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/osrad_common.sdc
 
-.PHONY: cts route finish gds sram-skew cut-crossings final-picture
+.PHONY: cts route finish gds sram-skew cut-crossings coupling-bound final-picture
 
 $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(BACK_SDC)
 	$(BACK_ENV) $(BACK_RUN) -log $(PNR_DIR)/7_cts.log flow/cts.tcl
@@ -47,6 +47,20 @@ $(FINAL_DIR)/cut_crossings.rpt: $(FINAL_DIR)/osrad.def scripts/cut_crossings.tcl
 	mv $@.part $@
 
 cut-crossings: $(FINAL_DIR)/cut_crossings.rpt
+
+# setup and hold on the final extraction with its coupling capacitance scaled, a bound on crosstalk delay;
+# it runs on every call, so that factors given on the command line or in the environment apply, and
+# names no layout file as a prerequisite, so that make never rebuilds a layout for it
+COUPLING_SETUP_FACTOR ?= 2
+COUPLING_HOLD_FACTOR ?= 0
+COUPLING_LAYOUT ?= osrad
+
+coupling-bound: private BACK_THREADS = 4
+coupling-bound: scripts/coupling_bound.tcl
+	$(BACK_ENV) COUPLING_DB=$(FINAL_DIR)/osrad.odb COUPLING_SPEF_PREFIX=$(FINAL_DIR)/osrad_ \
+	  COUPLING_REPORT=$(FINAL_DIR)/coupling_bound.rpt COUPLING_SETUP_FACTOR=$(COUPLING_SETUP_FACTOR) \
+	  COUPLING_HOLD_FACTOR=$(COUPLING_HOLD_FACTOR) COUPLING_LAYOUT=$(COUPLING_LAYOUT) COUPLING_RUN="$(BACK_RUN)" \
+	  $(BACK_RUN) -log $(FINAL_DIR)/coupling_bound.log scripts/coupling_bound.tcl
 
 $(FINAL_DIR)/osrad.png: $(FINAL_DIR)/osrad.def scripts/picture.tcl
 	$(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(PICTURE_RUN) scripts/picture.tcl

@@ -46,6 +46,7 @@ set electrical_margin 20
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+fence_port_paths
 detailed_placement
 check_placement
 

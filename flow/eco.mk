@@ -11,7 +11,8 @@ ECO_CONES = python3 scripts/eco_cones.py --top $(TOP) --liberty $(CELL_LIBERTY_S
             --macro-liberty $(ECO_VIEWS_DIR)/$(SRAM).lib --ignore-port scan_out \
             $(foreach cell,$(DONT_USE_CELLS),--dont-use '$(cell)')
 
-.PHONY: eco1 revb eco1-equiv-routed revb-equiv-routed eco1-scan-shift revb-scan-shift
+.PHONY: eco1 revb eco1-equiv-routed revb-equiv-routed eco1-scan-shift revb-scan-shift \
+  eco1-sram-slew revb-sram-slew eco1-coupling-bound revb-coupling-bound
 
 # revision A's final database is named by its absolute path, so that make compares its date and never
 # reruns the flow that made it: a new placement would undo what the change keeps frozen
@@ -60,6 +61,12 @@ $(2)-equiv-routed: $$($(1)_DIR)/final/$$(TOP).def
 
 $(2)-scan-shift: $$($(1)_DIR)/final/$$(TOP).def
 	$$(MAKE) scan-shift SCAN_DIR=$$($(1)_DIR)/scan SCAN_NETLIST=$$($(1)_DIR)/final/$$(TOP).v
+
+$(2)-sram-slew:
+	$$(MAKE) sram-slew FINAL_DIR=$$($(1)_DIR)/final VIEWS_DIR=$$(ECO_VIEWS_DIR)
+
+$(2)-coupling-bound:
+	$$(MAKE) coupling-bound FINAL_DIR=$$($(1)_DIR)/final VIEWS_DIR=$$(ECO_VIEWS_DIR) COUPLING_LAYOUT=osrad_$(2)
 endef
 
 $(eval $(call eco_change,ECO1,eco1,))

@@ -815,7 +815,7 @@ proc isolate {} {
   return $count
 }
 
-# a net that now breaks a slew or load limit under a driver of the start layout is split by a new
+# a net that now breaks a slew or load limit is split by a new
 # buffer for all its loads, halfway along the path from the driver down its column and along the
 # loads' row, so that each part carries about half the wire (run E2: buffers in a north channel
 # driving window registers and the new multiplexers in the band, 0.47 pF on a clkbuf_4 and 2.2 ns
@@ -853,7 +853,7 @@ proc split_nets {} {
         }
       }
     }
-    if {!$over || $driver eq "NULL" || ![llength $loads] || [dict exists $::added_cells [[$driver getInst] getName]]} {
+    if {!$over || $driver eq "NULL" || ![llength $loads]} {
       continue
     }
     lassign [centre [$driver getInst]] x0 y0
@@ -888,7 +888,16 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   global_route -start_incremental
   set snapshot [patch_snapshot]
-  if {(!$timing_met && [isolate]) || (!$electrical_met && [split_nets])} {
+  # both cures in one round: with setup still short, isolation alone took every round and left 31
+  # slew misses in place (first trial of the beam-edge change on layout Y2)
+  set changed 0
+  if {!$timing_met} {
+    incr changed [isolate]
+  }
+  if {!$electrical_met} {
+    incr changed [split_nets]
+  }
+  if {$changed > 0} {
     legalize
     touch_changed $snapshot
   } else {

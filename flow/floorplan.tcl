@@ -70,11 +70,14 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -site $site
 
 # tracks
+# met3 and met4 run along their preferred direction at 0.615 um, the pitch of a wire beside a via on
+# these layers. On the kit's 0.68 and 0.92 um the global router did not converge and routed them at
+# 0.615 um as a last resort (run X4), so the tracks now declare what the router uses.
 make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
 make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
 make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
-make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
-make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.615
+make_tracks met4 -x_offset 0.46 -x_pitch 0.615 -y_offset 0.46 -y_pitch 0.92
 make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 
 # macro slots

@@ -181,6 +181,7 @@ repair_design
 
 # legalize
 set_placement_padding -masters $tie_master -left 1 -right 1
+fence_port_paths
 detailed_placement -report_file_name $pnr_dir/6_place_moves.json
 check_placement -verbose
 

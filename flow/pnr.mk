@@ -15,10 +15,13 @@ FLOW_SETTINGS = flow/settings.tcl flow/extract.tcl flow/pnr.mk
 
 .PHONY: floorplan place channels check-floorplan picture
 
-# run-time views: no 0.04 ns slew limit on the macro inputs, and a gate area on each for antenna repair
-$(VIEWS_DIR)/$(SRAM).lib: $(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib
+# run-time views: every signal input of the macro held to 0.5 ns in place of the 0.04 ns that no cell
+# meets, and a gate area on each input for antenna repair
+$(VIEWS_DIR)/$(SRAM).lib: $(SRAM_REF)/lib/$(SRAM)_TT_1p8V_25C.lib flow/pnr.mk
 	mkdir -p $(@D)
-	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	awk '/^ *(bus|pin)\(/ {name = $$0} /max_transition *: *0\.04 *;/ {next} {print} \
+	  /direction *: *input *;/ && name !~ /clk/ {match($$0, /^ */); printf "%smax_transition : 0.5 ;\n", substr($$0, 1, RLENGTH)}' \
+	  $< > $@
 
 $(VIEWS_DIR)/$(SRAM).lef: $(SRAM_REF)/lef/$(SRAM).lef
 	mkdir -p $(@D)
@@ -52,7 +55,12 @@ $(PNR_DIR)/channels.rpt: $(PNR_DIR)/6_place.odb scripts/channel_bound.tcl $(FLOW
 	$(PNR_ENV) CHANNEL_DB=$(PNR_DIR)/6_place.odb CHANNEL_REPORT=$@ \
 	  $(PNR_RUN) -log $(PNR_DIR)/channels.log scripts/channel_bound.tcl || (rm -f $@; exit 1)
 
-channels: $(PNR_DIR)/channels.rpt
+$(PNR_DIR)/channels_cts.rpt: $(PNR_DIR)/7_cts.odb scripts/channel_bound.tcl $(FLOW_SETTINGS)
+	$(PNR_ENV) CHANNEL_DB=$(PNR_DIR)/7_cts.odb CHANNEL_REPORT=$@ \
+	  $(PNR_RUN) -log $(PNR_DIR)/channels_cts.log scripts/channel_bound.tcl || (rm -f $@; exit 1)
+
+# the bound on the placed netlist and on the one after the clock tree
+channels: $(PNR_DIR)/channels.rpt $(PNR_DIR)/channels_cts.rpt
 
 check-floorplan: $(PNR_DIR)/6_place.odb
 	$(PNR_ENV) CHECK_DB=$(PNR_DIR)/2_scan.odb CHECK_PART=netlist \
@@ -65,3 +73,11 @@ $(PNR_DIR)/osrad.png: $(PNR_DIR)/6_place.odb scripts/picture.tcl
 	  $(PICTURE_RUN) scripts/picture.tcl
 
 picture: $(PNR_DIR)/osrad.png
+
+# worst slew at every SRAM signal input of a final layout; the rule reads the layout's files as they
+# stand and names none as a prerequisite, so that make never rebuilds a layout for it
+.PHONY: sram-slew
+sram-slew: private BACK_THREADS = 4
+sram-slew: $(VIEWS_DIR)/$(SRAM).lib
+	$(BACK_ENV) SLEW_DATABASE=$(FINAL_DIR)/osrad.odb SLEW_SPEF_PREFIX=$(FINAL_DIR)/osrad_ \
+	  SLEW_REPORT=$(FINAL_DIR)/sram_slew.rpt $(BACK_RUN) -log $(FINAL_DIR)/sram_slew.log scripts/sram_slew.tcl

@@ -50,6 +50,7 @@ global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+fence_port_paths
 detailed_placement
 global_route -end_incremental
 check_placement
@@ -60,12 +61,14 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $pnr_dir/8_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
-# timing on extracted wires, slow corner with the maximum rules and fast with the minimum
+# timing on extracted wires, slow corner with the maximum rules and fast with the minimum, each
+# with its coupling scaled as the crosstalk bound scales it
 proc extract_corners {} {
   extract_layout $::pnr_dir/8_route.def $::pnr_dir/8_route_ {slow max fast min}
   foreach mode {func shift} {
     foreach corner {slow fast} {
-      read_spef -corner ${mode}_$corner $::pnr_dir/8_route_$corner.spef
+      read_spef -corner ${mode}_$corner -coupling_reduction_factor [dict get $::coupling_factor $corner] \
+        $::pnr_dir/8_route_$corner.spef
       report_checks -scenes ${mode}_$corner -path_delay max -format slack_only
       report_checks -scenes ${mode}_$corner -path_delay min -format slack_only
     }
@@ -87,14 +90,31 @@ proc save_and_extract {} {
 reroute_detours
 save_and_extract
 
+# slews and loads as sign-off judges them, on the coupling as extracted; with the coupling doubled,
+# slews stayed 4% over their limits through every round and the rounds never stopped (run Y3)
+proc electrical_shares {} {
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      read_spef -corner ${mode}_$corner $::pnr_dir/8_route_$corner.spef
+    }
+  }
+  set shares [list [sta::max_slew_check_slack_limit] [sta::max_capacitance_check_slack_limit]]
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      read_spef -corner ${mode}_$corner -coupling_reduction_factor [dict get $::coupling_factor $corner] \
+        $::pnr_dir/8_route_$corner.spef
+    }
+  }
+  return $shares
+}
+
 # rounds on the extracted wires until slews and loads keep 5% of their limits, for the diodes that
 # the router adds
 set extracted_share 0.05
 for {set round 1} {$round <= 8} {incr round} {
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
-  set slew_share [sta::max_slew_check_slack_limit]
-  set load_share [sta::max_capacitance_check_slack_limit]
+  lassign [electrical_shares] slew_share load_share
   puts [format "route: setup %.3f ns, hold %.3f ns, slew %.0f%% and load %.0f%% inside their limits" \
     $setup_slack $hold_slack [expr {100 * $slew_share}] [expr {100 * $load_share}]]
   if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_share >= $extracted_share && $load_share >= $extracted_share} {
@@ -105,6 +125,7 @@ for {set round 1} {$round <= 8} {incr round} {
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  fence_port_paths
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $pnr_dir/8_route_drc.rpt \

@@ -52,7 +52,8 @@ set macro_orient(south) {R270 R270 R270 R270 R270 MYR90}
 set macro_slots(north) {u_img0 u_grad_b u_tensor_a}
 set macro_slots(south) {u_grad_a u_img1 u_tensor_b}
 
-# a turned macro whose origin lies on this grid has its channel pins on met3 tracks
+# a turned macro whose origin lies on this grid has its channel pins on the kit's 0.68 um met3 grid;
+# the declared 0.615 um met3 tracks meet only some of them, and the router reaches the rest off track
 set macro_y_pitch 0.68
 set macro_y_offset 0.15
 
@@ -220,6 +221,67 @@ proc detoured_nets {} {
   }
   return $found
 }
+
+# the buffers between a ring port and its port register join the register's fence. Kept out of it, the
+# port and hold buffers stood below the fence, so that each ring bit crossed the fence's lower edge
+# three times, and global routing overflowed there at the ring pins' entries (run X5)
+proc fence_port_paths {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^ring_(in|out)_} [$bterm getName]]} {
+      continue
+    }
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    set net [$bterm getNet]
+    set chain {}
+    for {set step 0} {$step < 10 && $net ne "NULL"} {incr step} {
+      set next {}
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::diode_cell} {
+          continue
+        }
+        if {($inward && [$iterm isInputSignal]) || (!$inward && [$iterm isOutputSignal])} {
+          lappend next $iterm
+        }
+      }
+      if {[llength $next] != 1} {
+        puts "fence: [$bterm getName] has [llength $next] cells next to it, left as placed"
+        break
+      }
+      set inst [[lindex $next 0] getInst]
+      set master [[$inst getMaster] getName]
+      set buffer [expr {[regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)[a-z0-9]*_[0-9]+$} $master]
+        && ![string match *bufinv* $master]}]
+      if {!$buffer} {
+        # the port register; buffers already in its fence are passed over on the way
+        if {[set group [$inst getGroup]] ne "NULL"} {
+          foreach member $chain {
+            $group addInst $member
+            incr added
+          }
+        }
+        break
+      }
+      if {[$inst getGroup] eq "NULL"} {
+        lappend chain $inst
+      }
+      set net NULL
+      foreach other [$inst getITerms] {
+        if {$other ne [lindex $next 0] && [[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+          set net [$other getNet]
+        }
+      }
+    }
+  }
+  puts "fence: $added port path buffers joined the ring port fences"
+}
+
+# repair after routing times the slow corner with the extracted coupling doubled and the fast corner
+# without it, the crosstalk bound's setup and hold cases at the corner where each binds. Timed with
+# the coupling as extracted, release 1.0's layout missed setup under the bound by 1.24 ns, mostly on
+# long wires to the scan outputs.
+set coupling_factor {slow 2 fast 0}
 
 # views of one stage's database
 proc load_views {} {

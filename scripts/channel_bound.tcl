@@ -224,7 +224,7 @@ foreach net [$block getNets] {
 
 # report
 set report [open $::env(CHANNEL_REPORT) w]
-set header [format "%-9s %-34s %8s %8s %6s %6s %6s %6s %6s" channel between x_um width_um g c edges bound inside]
+set header [format "%-9s %-34s %8s %8s %6s %6s %6s %6s %6s %6s" channel between x_um width_um g c free_pct edges bound inside]
 puts $report $header
 puts $header
 # open items, rows 'channels NAME reason' of the pending list, NAME with an underscore for the space
@@ -238,14 +238,23 @@ if {[file exists signoff/pending]} {
   }
   close $pending_channel
 }
+# every cut keeps this share of its tracks free, for the wires that repair and the changes add
+set free_share [expr {[info exists ::env(CHANNEL_FREE_SHARE)] ? $::env(CHANNEL_FREE_SHARE) : 0.05}]
 set failed {}
 set open {}
+set least_free 1.0
 foreach channel $channels g $crossing c $capacities edges $edge_counts nets $inside \
   by_layer $layer_capacities {
   lassign $channel name x0 x1 y0 y1 west east
   set bound [expr {max(0, int(ceil(double($g - $c) / $edges)))}]
-  set line [format "%-9s %-34s %8.1f %8.1f %6d %6d %6d %6d %6d" $name "$west | $east" \
-    [expr {$x0 / double($dbu)}] [expr {($x1 - $x0) / double($dbu)}] $g $c $edges $bound $nets]
+  set free [expr {double($c - $g) / $c}]
+  if {$free < $least_free} {
+    set least_free $free
+    set least_name $name
+  }
+  set line [format "%-9s %-34s %8.1f %8.1f %6d %6d %6.1f %6d %6d %6d" $name "$west | $east" \
+    [expr {$x0 / double($dbu)}] [expr {($x1 - $x0) / double($dbu)}] $g $c [expr {100 * $free}] \
+    $edges $bound $nets]
   puts $report $line
   puts $line
   # the cut's free tracks layer by layer, at the tracks' pitch, which the routed layout's crossings
@@ -261,10 +270,21 @@ foreach channel $channels g $crossing c $capacities edges $edge_counts nets $ins
     puts "OPEN $item: $g nets against $c tracks \[pending: [dict get $pending $item]\]"
   } elseif {$g > $c} {
     lappend failed "unavoidable overflow in $name"
+  } elseif {$free < $free_share && [dict exists $pending $item]} {
+    lappend open $name
+    puts [format "OPEN %s: %.1f%% of its tracks free \[pending: %s\]" $item [expr {100 * $free}] \
+      [dict get $pending $item]]
+  } elseif {$free < $free_share} {
+    lappend failed [format "%s keeps %.1f%% of its tracks free, under %.0f%%" $name [expr {100 * $free}] \
+      [expr {100 * $free_share}]]
   } elseif {[dict exists $pending $item]} {
     lappend failed "the pending row $item, under which nothing fails"
   }
 }
+set summary [format "least free share %.1f%% on %s, limit %.0f%%" [expr {100 * $least_free}] $least_name \
+  [expr {100 * $free_share}]]
+puts $report $summary
+puts $summary
 close $report
 if {[llength $failed]} {
   error "channel bound: [join $failed {; }]"
@@ -272,5 +292,5 @@ if {[llength $failed]} {
 if {[llength $open]} {
   puts "channel bound: every cut holds its nets but [join $open {, }], listed as open"
 } else {
-  puts "channel bound: every channel's cut holds its nets"
+  puts "channel bound: every channel's cut holds its nets with its free share"
 }

@@ -104,10 +104,10 @@ step 2 "test cases against the model" make cases-check
 step 3 "unit testbenches" make unit
 step 5 "synthesis" make synth
 step 6 "equivalence of the synthesized netlist" make equiv
-step 7 "layout through placement, floorplan check and channel bound" make place check-floorplan channels
+step 7 "layout through the clock tree, floorplan check and channel bound" make place check-floorplan channels
 step 8 "sign-off early checks on the placed design" \
   "$signoff" run signoff/osrad.toml --early build/osrad/pnr/6_place.def --out build/signoff-ci/early
-step 9 "layout through detailed routing" make route
+step 9 "layout through detailed routing, and its global route" make route route-log
 step 10 "flow gate" make flow-gate
 step 11 "equivalence of the routed netlist" make equiv-routed
 step 12 "scan shift simulation" make scan-shift
