@@ -5,8 +5,9 @@ The plan was reviewed before design work by reads that had only the requirements
 each fault shown by a failing case. A second read of the plan and the requirements added cases
 S1 to S4. Cases B1 to B8 were found while the design was built and laid out. The floorplan at
 the 58% outline had a read of its own (F1 to F5), with only the requirements and the plan's Floorplan
-section, and so had the two engineering changes (E1 to E6), with the requirements, their
-specification and the change plan. Every row below changed the plan or the design, or gives the
+section. The floorplan of release 1.1 had another (F6 to F10), with the change, its plan sections
+and the records of runs X4, X5 and Y2. The two engineering changes had one too (E1 to E6), with the
+requirements, their specification and the change plan. Every row below changed the plan or the design, or gives the
 reason why not. The last column names the test or
 run that covers each row and says where it has not run yet. Bench runs are the runs of the
 top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run records.
@@ -228,6 +229,60 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
      - The integration notes give the block's measured drop against the 3% limit and leave the
        rest of the chip's budget to the chip. The locked limit stays 3% for this level.
      - run G1c, IR check of the whole sign-off
+   * - F6
+     - The procedure that puts the ring port path buffers into their fence stopped at the first cell
+       that belonged to any group. After placement the port buffer is in the fence itself, so a
+       buffer that repair added later between it and the register, or between the register and an
+       output buffer, would never be visited and would stay outside. A port with two loads was
+       skipped without a message. On a copy of run Y2's final database a delay cell inserted before
+       ``u_ring/port_in_data[0]`` stayed in no group while the procedure reported none joined. In
+       run Y2 every ring path is one buffer and its register inside the fence.
+     - medium
+     - The procedure walks past buffers already in a fence to the port register and puts every
+       other buffer on the way into the register's fence, and it names a port with more than one
+       cell next to it. It does not yet fail when a ring path keeps a cell outside its fence.
+     - placement, clock tree and route logs of the release run R5 (``fence:`` lines)
+   * - F7
+     - With met3 and met4 tracks at 0.615 um, pin placement puts the block's pins on those tracks.
+       In run Y2, 67 of the 70 met4 pins of the north and south edges stand up to 0.305 um off the
+       0.92 um steps that the pin script asks for, and the 40 met3 stream pins stand 1.23 or
+       1.845 um apart instead of 1.36 um. The Pins table and the positions of release 1.0 no longer
+       held, although the order is unchanged.
+     - medium
+     - The Pins table and the integration notes give the new spacing and say that the positions
+       moved by up to 0.305 um in the same order. The pin script still asks for the old steps.
+     - hand-off pin order of the release run R5
+   * - F8
+     - The SRAM channel pins stand on the kit's 0.68 um met3 grid. None of the 1,272 channel pin
+       shapes has a declared 0.615 um track through its centre, and 762 have one within the pin.
+       In run Y2 the router reached 34 of the 864 connected pins with a via on the pin and the rest
+       from a via on a nearby track with a met4 jog of up to 6.1 um, with no router or DRC
+       violation in the flow's checks.
+     - low
+     - None in the floorplan, because the pins' 0.68 um steps meet the 0.615 um tracks only every
+       83.64 um. Sign-off's DRC and LVS judge the layout.
+     - sign-off DRC and LVS of the release run R5
+   * - F9
+     - Run Y2 also carried the run-time SRAM view that holds every SRAM signal input to 0.5 ns,
+       which changes repair beside the macros, and its global route closed both at the ring pins'
+       entries and in north channel 5, where run X5's tightest area stood (175% of what detailed
+       routing can fill, an estimate and not an overflowed edge). The fence change alone could not
+       be credited with both.
+     - medium
+     - Run Y1, with the tracks and the fence change but the old SRAM view, already ended its whole
+       global route without overflow (0 edges over, tightest area 129% near (455, 1104) um). The
+       fence change accounts for the ring pins' entries. No cause is identified for the relief in
+       north channel 5.
+     - route logs of runs X5, Y1 and Y2
+   * - F10
+     - Every cut must keep 5% of its tracks free for the wires that repair and the engineering
+       changes add, but the channel bound runs only on revision A's placed and clock-tree
+       netlists. In a trial on run Y2's database the beam-edge change split nets with buffers in
+       north channel 1.
+     - medium
+     - None yet. The change stages are judged by their global routes (no edge over capacity in the
+       router's log); the channel bound is not run on their layouts.
+     - global-route check of both change stages in the release run R5
    * - E1
      - No bench had run the beam-edge bit: the frozen bench's ``+revision=B`` wrote CONTROL bit 1
        and kept revision A's register mask and expected statistics.

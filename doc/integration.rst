@@ -102,6 +102,9 @@ pin shape touches no edge or more than one edge of the outline.
 Every signal pin is 1 um deep from the outline. The stream pins are on met3 at the west and east
 edges, and the ring, clock, reset and scan pins are on met2 and met4 in turn in the centre channels
 of the north and south edges. The specification's Pins table gives each group's pitch and span.
+Release 1.1 declares met3 and met4 tracks at 0.615 um, and every met3 and met4 pin stands on one of
+them, so its pins lie up to 0.305 um from their places in release 1.0, in the same order. The pin
+order file of each release gives its positions.
 
 Supplies
 --------

@@ -822,8 +822,11 @@ face the vertical channels between macros, and its write controls face the logic
 macro is 416.54 um wide and 683.1 um tall, so six take 2,499.24 um of each row and leave 191.30 um
 for its seven channels. Each row keeps a gap of 10 um to its core edge for ``csb1`` and ``addr1``,
 which face that edge. The band between the rows is 1,784.32 - 2 x (683.1 + 10) = 398.12 um tall.
-Each row is moved by up to 0.68 um toward the band so that the macros' channel pins land on met3
-tracks, which leaves a band of 397.42 um (704.33 um to 1,101.75 um).
+Each row is moved by up to 0.68 um toward the band so that the macros' channel pins land on the
+kit's 0.68 um met3 grid, which leaves a band of 397.42 um (704.33 um to 1,101.75 um). The met3 and
+met4 tracks are declared at 0.615 um along their preferred direction, the pitch of a wire beside a
+via on these layers, so only some of those pins lie on a declared track and the router reaches
+the others off track (section Channel bound gives the reason for the pitch).
 
 Channels
 ~~~~~~~~
@@ -950,19 +953,27 @@ Pins
      - placement
    * - west
      - ``s_axis_*`` (20)
-     - met3 at 1.36 um pitch, centred on the band (27 um)
+     - met3, centred on the band (27 um)
    * - east
      - ``m_axis_*`` (20)
-     - met3 at 1.36 um pitch, centred on the band (27 um)
+     - met3, centred on the band (27 um)
    * - north
      - ``ring_in_*``, ``ring_clk``, ``ring_rst_n`` (54)
-     - north channel 2, met2 and met4 in turn at 0.92 um pitch (25 um of 49.6 um)
+     - north channel 2, met2 and met4 in turn at about 0.92 um pitch (25 um of 49.6 um)
    * - north
      - ``ring_out_*`` (51)
      - north channel 4, met2 and met4 in turn (24 um of 49.2 um)
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (36)
      - south centre channel, met2 and met4 in turn (17 um of 34.1 um)
+
+The pin script asks for 1.36 um steps on met3 and 0.92 um steps on met2 and met4, and pin
+placement puts each pin on the nearest declared track. Since the met3 and met4 tracks are at
+0.615 um, the stream pins stand 1.23 or 1.845 um apart, and the met4 pins of the north and south
+edges up to 0.305 um off the 0.92 um steps, two of them 0.615 um apart. The order is unchanged.
+
+Each ring port register stands in an exclusive fence 120 um deep at the top of its channel,
+together with the buffers between it and its pin.
 
 The ring clock and reset first stood in the north centre channel. In run L5 the reset's net,
 repaired with a chain of buffers down that full channel, was routed through channel 2 and missed
@@ -1055,22 +1066,40 @@ to the core edge, is judged the same way, and its only cut is the line between t
 band. On the layout of run F3 the north row holds 590 nets against 602 tracks and the south row
 465 against 614. The bound is a necessary condition only. In run P1 it passed in a channel (193
 nets against 224) where the global route overflowed, so the global route's overflow and the
-channels' nets per um are checked as well. The bound is taken on the placed netlist, before repair
-and the clock tree change it. On revision A's placement the north row holds 608 nets against 602
-tracks (420 on met2, 182 on met4; 627 nets after the clock tree), since the ring clock and reset
-pins moved into north channel 2 (run L6). The row is open, and its cause is known (run X4): the
-global router did not converge on the tracks anywhere near this density (1,870 tracks over at
-best) and routed met3 and met4 at the least pitch that their rules allow (0.615 um against 0.68
-and 0.92 um), which still left 61 gcell edges over capacity, the tightest in north channel 5.
-Detailed routing resolved them, with 207 met4 wires across the north cut against its 182 met4
-tracks and 69 wrong-way jogs on met1 and met3. The layout therefore depends on routing below the
-upper layers' track pitch, and the north channels have no margin on this cut. A floorplan that
-routes on the tracks needs about 90 more vertical tracks across the cut, which the outline does
-not have; taking the ring pins out of the north row would free about 105, and changes the pin
-order. Declaring met3 and met4 tracks at 0.615 um (run X5, a trial not adopted) makes the cut hold
-(598 nets against 693 tracks), but global routing then still ends with 48 gcell edges over
-capacity, in north channel 5 beside the east end macro and where the ring pins enter channels 2
-and 4, and the route stage stops there. A next floorplan needs both.
+channels' nets per um are checked as well. The bound is taken on the placed netlist and again
+after the clock tree, and every cut must keep at least 5% of its tracks free for the wires that
+repair and the engineering changes add.
+
+With the kit's tracks (0.68 um on met3, 0.92 um on met4) the north row held 608 nets against 602
+tracks, 627 after the clock tree. The global router did not converge on those tracks (1,870
+tracks over at best) and routed met3 and met4 at 0.615 um as a last resort, which still left 61
+gcell edges over capacity for detailed routing to resolve (run X4). The met3 and met4 tracks are
+therefore declared at 0.615 um. The cut then holds 598 placed nets against 693 tracks, and the
+first trial (run X5) left 48 gcell edges over capacity at the bottom edge of the ring port fences.
+The cause was the fence itself. The port buffers, and any hold buffers between a ring pin and its
+port register, belonged to no group, so the exclusive fence kept them below its lower edge, and
+each ring bit crossed that edge three times on its way from the pin at the top of the channel to
+the buffer, back up to the register and down to the band. These buffers now join their register's
+fence before every legalization. On revision A (run Y2) the global route ends with no gcell edge
+over capacity and without the last-resort path, and the cuts keep these shares of their tracks
+free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - placed
+     - after the clock tree
+   * - north row
+     - 598 nets of 693 tracks, 13.7% free
+     - 622 of 693, 10.2% free
+   * - south row
+     - 473 of 703, 32.7% free
+     - 498 of 703, 29.2% free
+
+The route stage and both change stages are also judged by the router's log. The whole global
+route must end without overflow, and no incremental session may stop on congestion, end over
+capacity or leave the declared tracks.
 
 Extraction and detours
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1098,9 +1127,33 @@ and the derates. The earliest may lead ``clk1`` by at most 1.0 ns of the 2 ns, w
 rest for the setup time and the 0.3 ns setup uncertainty. Each capture group shares its SRAM's
 gated clock. The check has not yet been recorded in a run. The SRAM has a typical-corner timing
 view only, so every figure that rests on its delays is an estimate, and the constraints give its
-cells twice the derate of the standard cells. That view also limits the address and mask pins to
-a 0.04 ns transition, which no cell meets at the slow corner, so the flow reads a copy without
-that limit and holds those pins to the cells' own limit.
+cells twice the derate of the standard cells.
+
+SRAM input slew
+~~~~~~~~~~~~~~~
+
+The SRAM's view characterizes its inputs only for transitions of 1.25 to 40 ps, and its setup and
+hold tables are flat over that range. Its default maximum transition of 0.5 ns applies to outputs
+alone, and it limits the address and mask pins to 0.04 ns, which no cell meets at the slow corner.
+Beyond the table the view cannot represent the setup and hold of a slow input, so every SRAM signal
+input (``din0``, ``addr0``, ``wmask0``, ``csb0``, ``web0``, ``addr1`` and ``csb1``) is held to
+0.5 ns at every corner. An SDC cannot give a pin its own limit, so the flow reads a run-time copy
+of the view that carries 0.5 ns on each of these pins in place of the 0.04 ns, and repair works to
+it. Sign-off holds the address and mask pins to the SDC's design-wide 1.5 ns under its macro pin
+exception. A flow script measures every such pin on each final layout in both modes at the slow,
+typical and fast corners, and fails above 0.5 ns. Release 1.0's layout had 451 pins over 0.5 ns at
+the slow corner, the worst 1.201 ns on a ``din0`` pin, and 5 at the fast corner.
+
+Crosstalk bound
+~~~~~~~~~~~~~~~
+
+Neither the flow nor sign-off analyses crosstalk. A flow script bounds its effect on delay on each
+final layout. It times both modes at the slow and fast corners with the extracted coupling
+capacitance grounded and scaled by 2 for setup, as if every neighbour switched against the net,
+and by 0 for hold, using the static timer's own scaling when it reads the parasitics. A miss under
+the bound fails the script unless it is listed as open. The bound covers delay only. Glitch noise,
+timing windows and couplings below the extractor's threshold are not checked.
+
 
 Spare cells
 ~~~~~~~~~~~

@@ -233,3 +233,43 @@ were not read again: their logs were not kept.
      - not run
      - placement of the trial
      - :doc:`x5-upper-tracks`
+   * - Y1
+     - afd6f5c's tracks and fence, working checkout (trial)
+     - detailed routing of revision A
+     - +0.075
+     - 0
+     - +0.094
+     - 0 (whole global route)
+     - 0 router
+     - placement as Y2
+     - :doc:`y1-y4-closure`
+   * - Y2
+     - Y1 and the SRAM view holding its inputs to 0.5 ns, working checkout (trial)
+     - GDS of revision A; change stages tried on it
+     - +0.056
+     - 0
+     - +0.144
+     - 0 (whole global route)
+     - 0 router
+     - 4,134,191 design area at placement, with macros
+     - :doc:`y1-y4-closure`
+   * - Y3
+     - Y2 and repair on doubled coupling (trial)
+     - GDS of revision A
+     - -0.495 under the crosstalk bound
+     - -6.0 under the bound
+     - +0.138
+     - 0 (whole global route)
+     - 0 router
+     - as Y2
+     - :doc:`y1-y4-closure`
+   * - Y4
+     - afd6f5c, working checkout
+     - GDS of revision A and both changes
+     - +0.344; -0.482 under the crosstalk bound
+     - 0; -6.058 under the bound
+     - +0.136
+     - 0 (whole global route)
+     - 0 router
+     - 4,174,940 design area at the end, with macros
+     - :doc:`y1-y4-closure`
