@@ -159,3 +159,8 @@ clock-tree database (``north row keeps 10.2% of its tracks free, under 12%``).
 
 Not checked here: sign-off on Y1 to Y4 (the release run R5 runs it), glitch noise, and the channel
 bound on the change stages' layouts.
+
+On Y4 the check reads its own open row, and fails without it (``COUPLING_PENDING=/dev/null``)::
+
+    FAIL setup_func_slow: func slow setup at factor 2: WNS -0.482 ns, TNS -6.058 ns (factor 1: WNS 0.344 ns)
+    coupling bound: 24 passed, 1 failed, 0 open
