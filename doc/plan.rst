@@ -589,7 +589,10 @@ Test
 All registers are scan registers in 16 chains. A chain holds flops of one clock only, so no
 lockup latch is needed. Chains 0 to 14 hold the 10,893 flops of ``clk`` (717 to 736 each) and
 chain 15 the 704 flops of ``ring_clk`` (counts from run P3). Each synchronizer's first flop is
-followed in its chain by its second. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with
+followed in its chain by its second. No chain ends on an SRAM capture register, because the
+last register of a chain is a port register of ``scan_out`` and a capture register takes its
+SRAM's gated clock, the latest in the tree (run R5 read a port skew of 0.547 ns with such chain
+ends, run Y5 0.215 ns without). Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with
 ``scan_en`` on their test enable. In the ``shift`` mode both clocks run at 20 MHz, ``scan_en``
 and ``test_mode`` are 1, and both reset pins stay high, because the reset synchronizers' own flops
 are cleared by the pins and sit in the chains. Every chain is flushed in a gate-level simulation.

@@ -110,11 +110,24 @@ proc serpentine {units} {
       set sorted [lreverse $sorted]
     }
     set flip [expr {!$flip}]
-    foreach unit $sorted {
-      lappend order {*}[lindex $unit 2]
+    lappend order {*}$sorted
+  }
+  # the chain ends on a register of the main tree: an SRAM's capture registers take its gated clock,
+  # later than the other port registers, and one at a chain's end set the port skew to 0.547 ns
+  # against 0.5 (run R5)
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    if {![string match *_capture* [[lindex $order $last 2 end] getName]]} {
+      break
     }
   }
-  return $order
+  if {$last >= 0} {
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  }
+  set registers {}
+  foreach unit $order {
+    lappend registers {*}[lindex $unit 2]
+  }
+  return $registers
 }
 
 if {$step eq "swap"} {

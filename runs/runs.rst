@@ -242,7 +242,7 @@ were not read again: their logs were not kept.
      - 0 (whole global route)
      - 0 router
      - placement as Y2
-     - :doc:`y1-y4-closure`
+     - :doc:`y1-y5-closure`
    * - Y2
      - Y1 and the SRAM view holding its inputs to 0.5 ns, working checkout (trial)
      - GDS of revision A; change stages tried on it
@@ -252,7 +252,7 @@ were not read again: their logs were not kept.
      - 0 (whole global route)
      - 0 router
      - 4,134,191 design area at placement, with macros
-     - :doc:`y1-y4-closure`
+     - :doc:`y1-y5-closure`
    * - Y3
      - Y2 and repair on doubled coupling (trial)
      - GDS of revision A
@@ -262,7 +262,7 @@ were not read again: their logs were not kept.
      - 0 (whole global route)
      - 0 router
      - as Y2
-     - :doc:`y1-y4-closure`
+     - :doc:`y1-y5-closure`
    * - Y4
      - afd6f5c, working checkout
      - GDS of revision A and both changes
@@ -272,4 +272,24 @@ were not read again: their logs were not kept.
      - 0 (whole global route)
      - 0 router
      - 4,174,940 design area at the end, with macros
-     - :doc:`y1-y4-closure`
+     - :doc:`y1-y5-closure`
+   * - R5
+     - 3d68364, then 6cb1661 (clean clone)
+     - release run, stopped: revision A's sign-off failed the port skew (0.547 ns), the rounding change's too
+     - +0.344 (A); -0.482 under the crosstalk bound
+     - 0
+     - +0.136
+     - 0 (whole global route)
+     - 0
+     - as Y4
+     - :doc:`r5-release`
+   * - Y5
+     - Y4 with chains that end on the main tree, scratch clone
+     - GDS of revision A; sign-off's clock, slack and electrical checks
+     - +0.393; -0.158 under the crosstalk bound
+     - 0; -1.453 under the bound
+     - +0.110
+     - 0 (whole global route)
+     - 0 router
+     - placement of the trial
+     - :doc:`y1-y5-closure`

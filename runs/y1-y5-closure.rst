@@ -1,5 +1,5 @@
-Y1 to Y4: routing on the modelled tracks, SRAM input slew and the crosstalk bound
-==================================================================================
+Y1 to Y5: routing on the modelled tracks, SRAM input slew, the crosstalk bound and the chain ends
+=================================================================================================
 
 Release 1.0 routed only because the global router, short of tracks on the kit's met3 and met4
 pitch, routed those layers at 0.615 um as a last resort and still left 61 gcell edges over
@@ -164,3 +164,48 @@ On Y4 the check reads its own open row, and fails without it (``COUPLING_PENDING
 
     FAIL setup_func_slow: func slow setup at factor 2: WNS -0.482 ns, TNS -6.058 ns (factor 1: WNS 0.344 ns)
     coupling bound: 24 passed, 1 failed, 0 open
+
+Y5: scan chains that end on the main tree
+-----------------------------------------
+
+The release run R5 rebuilt Y4 byte for byte and failed sign-off's port skew on revision A::
+
+    FAIL  clocks       15 of 16 items passed, 238 s
+            fail port_skew/func/ss_100C_1v60/clk: 0.54692 ns (at most 0.5), g_stage1.u_stage1/tensor_a_capture[4]$_DFF_P_/CLK at 3.697, mean 3.15; 1 of 75 port registers over
+
+The scan outputs are port paths, so each chain's last register counts among the port registers.
+The serpentine order ended 12 of the 15 pixel chains on SRAM capture registers in the top rows of
+the band, and these take their SRAM's gated clock, the latest in the tree. Release 1.0 had the same
+kind of chain ends and a port skew of 0.456 ns; the new placement's tree put one of them 0.547 ns
+after the mean. The chain stitch now moves the last unit that is not a capture register to the end
+of its chain. Run Y5 is Y4 with that change, from the floorplan, in a scratch clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Y4 (R5)
+     - Y5
+   * - port skew, clk, slow corner (sign-off, ``--only clocks,slack,electrical``)
+     - 0.547 ns
+     - 0.215 ns
+   * - setup, hold (sign-off)
+     - +0.344, +0.136 ns
+     - +0.393, +0.110 ns
+   * - crosstalk bound, setup func slow (WNS / TNS)
+     - -0.482 / -6.058 ns
+     - -0.158 / -1.453 ns, root_reg[0][7] of stage 0's square-root unit to ``scan_out[1]``
+   * - north row cut, placed / after the clock tree
+     - 598 / 622 of 693 (13.7% / 10.2% free)
+     - 638 / 651 of 693 (7.9% / 6.1% free)
+   * - worst SRAM input, slow corner
+     - 0.362 ns
+     - 0.442 ns
+   * - whole global route
+     - no edge over
+     - no edge over, no off-track warning
+
+The north row's cut carries 40 more placed nets on Y5's placement, for a cause not yet read, and
+still keeps more than 5% of its tracks free.
+Only the three checks named ran on Y5; the whole sign-off and the change stages on it are the next
+release run.
