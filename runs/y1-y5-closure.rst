@@ -209,3 +209,33 @@ The north row's cut carries 40 more placed nets on Y5's placement, for a cause n
 still keeps more than 5% of its tracks free.
 Only the three checks named ran on Y5; the whole sign-off and the change stages on it are the next
 release run.
+
+Both changes were replayed on Y5 in the same clone. The rounding change added 266 cells and moved
+none (setup +0.015 ns as the stage extracts, hold +0.110 ns, no slew or load miss), and the
+beam-edge change added 257 and moved none (+0.015 ns, +0.117 ns), each with a clean global route.
+The beam-edge change removes cells inside the ring node only on this layout, so its frozen
+exceptions no longer name repair buffers outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (Y5)
+     - revision A
+     - rounding change
+     - revision B
+   * - crosstalk bound, setup func slow (WNS / TNS)
+     - -0.158 / -1.453 ns
+     - -0.807 / -4.173 ns
+     - -0.807 / -6.795 ns
+   * - worst path under the bound
+     - ``u_stage0/u_eigen/u_radius/root_reg[0][7]`` to ``scan_out[1]``
+     - ``u_stage0/u_update/step[4]`` to ``scaled_flux[19]``, +0.033 ns as extracted
+     - as the rounding change
+   * - hold under the bound, fast
+     - +0.145 ns
+     - +0.145 ns
+     - +0.145 ns
+   * - worst SRAM input, slow corner
+     - 0.442 ns
+     - 0.442 ns
+     - 0.443 ns
