@@ -293,3 +293,13 @@ were not read again: their logs were not kept.
      - 0 router
      - placement of the trial
      - :doc:`y1-y5-closure`
+   * - R6
+     - e7b3e50, then f9b65dc (clean clone)
+     - release run: revision A and both changes, whole sign-off with the lock, own checks
+     - +0.393 (A), +0.015 (rounding); -0.158 and -0.807 under the crosstalk bound
+     - 0
+     - +0.110
+     - 0 (whole global route)
+     - 0
+     - 741,913 (A, sign-off)
+     - :doc:`r6-release`
