@@ -15,6 +15,7 @@ and sign-off read the new configuration. The clone rebuilt run Y5's final DEFs b
 
    SIGNOFF PASS osrad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS osrad_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS osrad_revb: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +58,15 @@ and sign-off read the new configuration. The clone rebuilt run Y5's final DEFs b
      - -0.807 ns (open)
 
 The global route, cut, SRAM slew and crosstalk figures are those of run Y5, whose layouts R6
-rebuilt byte for byte; R6's own checks produce them again. Revision B's sign-off and the
-project's own checks were still running when this record was written, and ``signoff run
---release`` has not been run on R6's databases.
+rebuilt byte for byte. The first own check, the floorplan and scan check, failed::
+
+    FAIL chain_1_end: last u_stage0/u_eigen/u_radius/root_reg\[0\]\[7\]$_DFF_P_
+    FAIL chain_2_end: last u_stage0/u_eigen/u_radius/partial_reg\[0\]\[6\]$_DFF_P_
+    FAIL chain_7: 293 registers, scan_in to scan_out
+    FAIL chains_complete: 401 scan registers on no chain
+    138 passed, 4 failed, 0 open
+
+The chain ends and chain 7 come from the chain-end change of commit e7b3e50, which moves a unit
+of registers to the end of its chain; the cause of the short chain is not yet found. The other
+own checks were still running when this record was written, and ``signoff run --release`` has not
+been run on R6's databases. Release 1.1 is not declared.

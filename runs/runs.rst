@@ -295,7 +295,7 @@ were not read again: their logs were not kept.
      - :doc:`y1-y5-closure`
    * - R6
      - e7b3e50, then f9b65dc (clean clone)
-     - release run: revision A and both changes, whole sign-off with the lock, own checks
+     - release run: SIGNOFF PASS on all three; the floorplan and scan check failed on the chains
      - +0.393 (A), +0.015 (rounding); -0.158 and -0.807 under the crosstalk bound
      - 0
      - +0.110
