@@ -67,6 +67,10 @@ rebuilt byte for byte. The first own check, the floorplan and scan check, failed
     138 passed, 4 failed, 0 open
 
 The chain ends and chain 7 come from the chain-end change of commit e7b3e50, which moves a unit
-of registers to the end of its chain; the cause of the short chain is not yet found. The other
+of registers to the end of its chain; the cause of the short chain is not yet found. The scan shift
+simulation of the same run passed (``scan registers 11111, on chains 11111, registers without scan
+input 0``, ``SCAN SHIFT PASS``), so the final netlist's chains are complete and the check's trace
+disagrees with it. The channel bound, the global route check, the flow gate (30 passed), the SRAM
+slew check and the crosstalk bound (24 passed, 1 open, on each layout) passed as well. The other
 own checks were still running when this record was written, and ``signoff run --release`` has not
 been run on R6's databases. Release 1.1 is not declared.
