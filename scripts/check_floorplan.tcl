@@ -282,17 +282,26 @@ if {$::env(CHECK_PART) eq "netlist"} {
     return [[lindex [$net getBTerms] 0] getName]
   }
 
-  # a register that samples another clock's register, or a constant, is a synchronizer's first stage
+  # a register that samples another clock's register is a synchronizer's first stage, and so is one
+  # with an asynchronous reset or set that samples a constant (a reset synchronizer); a register
+  # without either that samples a constant only holds it, as synthesis keeps such bits of a pipeline
   proc first_stage {inst root} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} {
       return 1
     }
+    set asynchronous 0
+    foreach pin {RESET_B SET_B} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set asynchronous 1
+      }
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
         if {[[$driver getMaster] getName] eq $::tie_master} {
-          return 1
+          return $asynchronous
         }
         if {[is_sequential $driver] && [clock_root [[$driver findITerm CLK] getNet]] ne $root} {
           return 1
@@ -303,6 +312,7 @@ if {$::env(CHECK_PART) eq "netlist"} {
   }
 
   # scan inputs and ports that a net reaches, through the buffers and inverters that repair added
+  # (bufbuf is the library's two-stage buffer, which repair uses for large loads)
   proc downstream {net} {
     set registers {}
     set ports {}
@@ -319,7 +329,7 @@ if {$::env(CHECK_PART) eq "netlist"} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend registers $inst
-        } elseif {[regexp {__(buf|inv|bufinv|clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {__(buf|bufbuf|inv|bufinv|clkbuf|clkinv|clkinvlp)_\d+$} [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend nets [$output getNet]
