@@ -611,20 +611,28 @@ proc legalize {} {
 }
 legalize
 
-# timing of the patch: both modes at the slow and fast corners, as in routing
+# timing of the patch: both modes at the slow and fast corners, as in routing, with the constraints
+# read again on each extraction and the func mode under its case analysis (flow/route.tcl says why).
+# The stage times the extraction as it is: with the coupling doubled, isolation took every round,
+# chained four buffers on one failing path and left the rounding change's new register 1.0 ns short
+# (run Y6), and with slews judged on doubled coupling too it split 8,768 nets (run Y3)
 read_liberty $fast_lib
-set ::clock_tree_built 1
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_mode func
+set_mode shift
 foreach mode {func shift} {
   define_scene ${mode}_slow -mode $mode -liberty [list $slow_lib $sram_lib]
   define_scene ${mode}_fast -mode $mode -liberty [list $fast_lib $sram_lib]
 }
-set_propagated_clock [all_clocks]
-foreach mode {shift func} {
-  set_mode $mode
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::sdc_file
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_mode shift
   unset_case_analysis [get_ports {scan_en test_mode}]
+  set_mode func
 }
+read_constraints
 
 # repair sizes and buffers the new cells and the nets that the change touched; every other cell and net
 # is held dont_touch meanwhile, and locked too, since repair shifts dont_touch neighbours to make room.
@@ -754,6 +762,7 @@ proc extract {} {
       read_spef -corner ${mode}_$corner $::pnr_dir/8_route_$corner.spef
     }
   }
+  read_constraints
   puts [format "eco: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
@@ -796,9 +805,12 @@ proc isolate {} {
   }
   set count 0
   dict for {name driver} $nets {
+    # a net isolated in an earlier round feeds only that buffer, which would gain another one ahead of
+    # it each round (run Y6: four in series)
     set loads {}
     foreach iterm [[$::block findNet $name] getITerms] {
-      if {[$iterm isInputSignal] && [dict exists $::added_cells [[$iterm getInst] getName]]} {
+      if {[$iterm isInputSignal] && [dict exists $::added_cells [[$iterm getInst] getName]]
+          && ![string match "$::env(ECO_TAG)_isolate*" [[$iterm getInst] getName]]} {
         lappend loads [get_pins [$iterm getName]]
       }
     }

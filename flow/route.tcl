@@ -7,22 +7,30 @@ read_liberty $fast_lib
 read_liberty $sram_lib
 read_db $pnr_dir/7_cts.odb
 set shift_sdc_file $::env(SHIFT_SDC_FILE)
-set ::clock_tree_built 1
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
+set_mode func
+set_mode shift
 foreach mode {func shift} {
   define_scene ${mode}_slow -mode $mode -liberty [list $slow_lib $sram_lib]
   define_scene ${mode}_fast -mode $mode -liberty [list $fast_lib $sram_lib]
 }
-set_propagated_clock [all_clocks]
 
-# scan_en and test_mode are held by case analysis in both modes, which leaves the nets behind them
-# without wires to time and out of repair; they are freed for the layout, which then buffers them and
-# pads hold on the shift paths in either mode
-foreach mode {shift func} {
-  set_mode $mode
+# the constraints; their port budgets take the mean clock arrival of the wires that are timed when
+# they are read, so they are read again on each new set of parasitics. scan_en and test_mode are held
+# by case analysis, which leaves the nets behind them without wires to time and out of repair; they are
+# freed in the shift mode, which then buffers them and pads hold on the shift paths. The func mode keeps
+# its case analysis as sign-off times it: freed there, a path in stage 0's square-root unit read 0.36 ns
+# more slack than sign-off's timing on the same files (run R6's routed layout), and repair left it.
+proc read_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+  set_propagated_clock [all_clocks]
+  set_mode shift
   unset_case_analysis [get_ports {scan_en test_mode}]
+  set_mode func
 }
+read_constraints
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers
 set_placement_padding -masters $tie_master -left 1 -right 1
@@ -32,6 +40,7 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # violations the finish stage reports and sign-off's DRC judges
 global_route -verbose -congestion_report_file $pnr_dir/8_congestion.rpt
 estimate_parasitics -global_routing
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 
@@ -62,9 +71,17 @@ detailed_route -output_drc $pnr_dir/8_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # timing on extracted wires, slow corner with the maximum rules and fast with the minimum, each
-# with its coupling scaled as the crosstalk bound scales it
+# with its coupling scaled as the crosstalk bound scales it. The constraints are read again on the
+# coupling as extracted, so the port budgets count from the arrivals that sign-off's timing sees; read
+# before extraction, they took a reference whose arrival put 0.2 ns more slack on the scan outputs.
 proc extract_corners {} {
   extract_layout $::pnr_dir/8_route.def $::pnr_dir/8_route_ {slow max fast min}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      read_spef -corner ${mode}_$corner $::pnr_dir/8_route_$corner.spef
+    }
+  }
+  read_constraints
   foreach mode {func shift} {
     foreach corner {slow fast} {
       read_spef -corner ${mode}_$corner -coupling_reduction_factor [dict get $::coupling_factor $corner] \
