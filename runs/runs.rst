@@ -303,3 +303,23 @@ were not read again: their logs were not kept.
      - 0
      - 741,913 (A, sign-off)
      - :doc:`r6-release`
+   * - R7
+     - b870b37 (clean clone)
+     - release run: SIGNOFF PASS on all three and every own check, with the crosstalk rows open; no release bars run
+     - +0.393 (A), +0.015 (rounding); -0.158 and -0.807 under the crosstalk bound
+     - 0
+     - +0.110
+     - 0 (whole global route)
+     - 0
+     - 741,913 (A, sign-off)
+     - :doc:`r7-release`
+   * - Y6
+     - route and change stages time as sign-off does, scratch clone from Y5's clock tree
+     - final layouts of all three; crosstalk bound and SRAM slew
+     - +0.415; +0.048 under the crosstalk bound
+     - 0 under the bound
+     - +0.106
+     - 0 (whole global route)
+     - 0 router
+     - not measured
+     - :doc:`y6-timing-view`
