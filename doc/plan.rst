@@ -1157,6 +1157,14 @@ and by 0 for hold, using the static timer's own scaling when it reads the parasi
 the bound fails the script unless it is listed as open. The bound covers delay only. Glitch noise,
 timing windows and couplings below the extractor's threshold are not checked.
 
+The route stage repairs under the same bound at the slow corner. Its timing follows sign-off's:
+the func mode stays under its case analysis (only the shift mode frees ``scan_en`` and
+``test_mode`` for repair), and the constraints are read again after each extraction, so that the
+port budgets count from the register at the mean clock arrival of the extracted tree. Without
+either, the stage read up to 0.36 ns more slack than the bound on the same files and stopped
+repairing too early (run Y6). The change stage times the same way but on the coupling as
+extracted: under the doubled coupling its isolation and splitting steps do not converge.
+
 
 Spare cells
 ~~~~~~~~~~~
