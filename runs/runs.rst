@@ -323,3 +323,13 @@ were not read again: their logs were not kept.
      - 0 router
      - not measured
      - :doc:`y6-timing-view`
+   * - R8
+     - e0c019a (clean clone); release 1.1
+     - release run: SIGNOFF PASS on all three with the lock, every own check, release bars on both revisions
+     - +0.416 (A), +0.016 (rounding, B); +0.048 (A) and -0.648 (rounding, B) under the crosstalk bound
+     - 0
+     - +0.106
+     - 0 (whole global route)
+     - 0
+     - 741,992 (A, sign-off)
+     - :doc:`r8-release`

@@ -24,8 +24,8 @@ each extraction (on the coupling as extracted, then scales it); the change stage
 Y6 reran the route stage from Y5's clock tree (the same placement and tree), then the finish
 stage and both changes, at 4 threads in a scratch clone.
 
-.. image:: y6-routed.png
-   :width: 600
+The release run R8 rebuilt Y6's final layouts byte for byte; its picture (:doc:`r8-release`)
+shows revision A of Y6.
 
 .. list-table::
    :header-rows: 1
