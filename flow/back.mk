@@ -66,3 +66,28 @@ $(FINAL_DIR)/osrad.png: $(FINAL_DIR)/osrad.def scripts/picture.tcl
 	$(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(PICTURE_RUN) scripts/picture.tcl
 
 final-picture: $(FINAL_DIR)/osrad.png
+
+# the worst func setup paths at the slow corner of each update unit, as extracted and under the
+# crosstalk bound, stage by stage, with a picture of each unit's paths over the placement; a report that
+# judges nothing. ANATOMY_ADDED names the change reports whose new cells it marks.
+ANATOMY_PATHS ?= 3
+ANATOMY_SLACK_MAX ?= 0
+ANATOMY_ADDED ?=
+ANATOMY_UNITS = u_stage0 g_stage1
+
+.PHONY: path-anatomy
+path-anatomy: private BACK_THREADS = 4
+path-anatomy: scripts/path_anatomy.tcl scripts/picture.tcl
+	for unit in $(ANATOMY_UNITS); do \
+	  $(BACK_ENV) ANATOMY_DB=$(FINAL_DIR)/osrad.odb ANATOMY_SPEF=$(FINAL_DIR)/osrad_slow.spef \
+	    ANATOMY_ADDED="$(ANATOMY_ADDED)" ANATOMY_PATHS=$(ANATOMY_PATHS) ANATOMY_SLACK_MAX=$(ANATOMY_SLACK_MAX) \
+	    ANATOMY_THROUGH="$$unit*" ANATOMY_REPORT=$(FINAL_DIR)/anatomy_$$unit.rpt \
+	    ANATOMY_MARKS=$(FINAL_DIR)/anatomy_$$unit.marks \
+	    $(BACK_RUN) -log $(FINAL_DIR)/anatomy_$$unit.log scripts/path_anatomy.tcl || exit 1; \
+	  $(PNR_ENV) PICTURE_DEF=$(FINAL_DIR)/osrad.def PICTURE_MARKS=$(FINAL_DIR)/anatomy_$$unit.marks \
+	    PICTURE_PNG=$(FINAL_DIR)/anatomy_$$unit.png PICTURE_WIDTH=900 $(PICTURE_RUN) scripts/picture.tcl || exit 1; \
+	done
+
+# routed signal wire length of the final layout, for the run records
+$(FINAL_DIR)/wire_length.rpt: $(FINAL_DIR)/osrad.def scripts/wire_length.tcl
+	WIRE_DB=$(FINAL_DIR)/osrad.odb WIRE_REPORT=$@ $(BACK_RUN) -log $(FINAL_DIR)/wire_length.log scripts/wire_length.tcl
