@@ -33,8 +33,9 @@ ci:
 # command on each, and the project's own checks; every part runs, and any failure fails the target
 SIGNOFF_ARGS ?= -j 10
 OWN_CHECKS = check-floorplan channels route-log sram-skew sram-slew coupling-bound flow-gate scan-shift \
-  bench-unknown equiv-routed eco1-route-log eco1-sram-slew eco1-coupling-bound eco1-scan-shift \
-  eco1-equiv-routed revb-route-log revb-sram-slew revb-coupling-bound revb-scan-shift revb-equiv-routed handoff
+  bench-unknown equiv-routed eco1-route-log eco1-channels eco1-sram-slew eco1-coupling-bound eco1-scan-shift \
+  eco1-equiv-routed revb-route-log revb-channels revb-sram-slew revb-coupling-bound revb-scan-shift revb-equiv-routed \
+  handoff
 
 signoff: gds eco1 revb eco1-cases revb-cases
 	status=0; \

@@ -12,7 +12,8 @@ ECO_CONES = python3 scripts/eco_cones.py --top $(TOP) --liberty $(CELL_LIBERTY_S
             $(foreach cell,$(DONT_USE_CELLS),--dont-use '$(cell)')
 
 .PHONY: eco1 revb eco1-equiv-routed revb-equiv-routed eco1-scan-shift revb-scan-shift \
-  eco1-sram-slew revb-sram-slew eco1-coupling-bound revb-coupling-bound
+  eco1-sram-slew revb-sram-slew eco1-coupling-bound revb-coupling-bound eco1-anatomy revb-anatomy \
+  eco1-channels revb-channels
 
 # revision A's final database is named by its absolute path, so that make compares its date and never
 # reruns the flow that made it: a new placement would undo what the change keeps frozen
@@ -67,6 +68,19 @@ $(2)-sram-slew:
 
 $(2)-coupling-bound:
 	$$(MAKE) coupling-bound FINAL_DIR=$$($(1)_DIR)/final VIEWS_DIR=$$(ECO_VIEWS_DIR) COUPLING_LAYOUT=osrad_$(2)
+
+# the channel bound on the change's routed layout (the design review's case F10): its cuts against the
+# nets that cross them once the change's cells stand
+$$($(1)_DIR)/pnr/channels.rpt: $$($(1)_DIR)/pnr/8_route.odb scripts/channel_bound.tcl $$(FLOW_SETTINGS)
+	$$($(1)_ENV) CHANNEL_DB=$$< CHANNEL_REPORT=$$@ \
+	  $$(PNR_RUN) -log $$($(1)_DIR)/pnr/channels.log scripts/channel_bound.tcl || (rm -f $$@; exit 1)
+
+$(2)-channels: $$($(1)_DIR)/pnr/channels.rpt
+
+# the worst paths of each update unit, the new cells of this change and of those before it marked
+$(2)-anatomy:
+	$$(MAKE) path-anatomy FINAL_DIR=$$($(1)_DIR)/final VIEWS_DIR=$$(ECO_VIEWS_DIR) \
+	  ANATOMY_ADDED="$$(foreach change,$(3) $(2),$$(BUILD)/$$(change)/pnr/eco.rpt)"
 endef
 
 $(eval $(call eco_change,ECO1,eco1,))

@@ -11,9 +11,13 @@ load_views
 set block [ord::get_db_block]
 
 # the router's capacities less its blockages: one pass with every signal net held out as special,
-# so that the grid's usage is the blocked part alone
+# so that the grid's usage is the blocked part alone. On a routed layout the signal wires are taken
+# out first, in this session only, so that none of their usage stays in the grid.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     $net setSpecial
   }
 }
