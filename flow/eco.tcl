@@ -323,7 +323,9 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # spare cells of the same function take the gates that they can, nearest first
-set spare_radius [expr {round(150.0 * $dbu)}]
+# only a spare close to the gate's place: spares up to 150 um away put nets of 130 to 140 um into the
+# rounding change's own path (run R8's layout), each a slow stage under the crosstalk bound
+set spare_radius [expr {round(20.0 * $dbu)}]
 set spares [dict create]
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
@@ -613,9 +615,11 @@ legalize
 
 # timing of the patch: both modes at the slow and fast corners, as in routing, with the constraints
 # read again on each extraction and the func mode under its case analysis (flow/route.tcl says why).
-# The stage times the extraction as it is: with the coupling doubled, isolation took every round,
-# chained four buffers on one failing path and left the rounding change's new register 1.0 ns short
-# (run Y6), and with slews judged on doubled coupling too it split 8,768 nets (run Y3)
+# Once routed, the stage times as the routing stage does, with each corner's coupling scaled as the
+# crosstalk bound scales it (doubled at the slow corner, grounded at the fast one), and judges slews
+# and loads on the coupling as extracted, as sign-off does: with slews judged on doubled coupling too it
+# split 8,768 nets (run Y3). On the extraction as it is, the rounding change's own path read +0.06 ns
+# and 0.65 ns short under the bound (release 1.1).
 read_liberty $fast_lib
 set_mode func
 set_mode shift
@@ -634,10 +638,152 @@ proc read_constraints {} {
 }
 read_constraints
 
+# cells of the start layout that drive a net on a path that misses setup, or a net of the change over a
+# slew or load limit, grow in place: the next larger size of the same cell, where the row leaves room to
+# its right, so that the cell keeps its origin and no cell moves. Repair may then only size and buffer
+# the change's own cells and buffer the nets, and on revision B's structure paths it buffered: 63 cells
+# under the crosstalk bound, which took the change over its allowance of 300 (run Z1).
+set resized [dict create]
+proc usable_master {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc room_to_the_right {} {
+  set rows [dict create]
+  set heights {}
+  foreach row [$::block getRows] {
+    lappend heights [lindex [$row getOrigin] 1]
+  }
+  set heights [lsort -integer -unique $heights]
+  set bottom [lindex $heights 0]
+  set pitch [expr {[lindex $heights 1] - $bottom}]
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set first [expr {max(0, int(ceil(double([$box yMin] - $bottom) / $pitch)))}]
+    for {set index $first} {$bottom + $index * $pitch < [$box yMax]} {incr index} {
+      dict lappend rows [expr {$bottom + $index * $pitch}] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set room [dict create]
+  set core_right [[$::block getCoreArea] xMax]
+  set ::site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set i 0} {$i < [llength $cells]} {incr i} {
+      lassign [lindex $cells $i] x0 x1 inst
+      set next [expr {$i + 1 < [llength $cells] ? [lindex $cells [expr {$i + 1}] 0] : $core_right}]
+      # a tie cell keeps a site free on each side (npc.2; the legalization's padding)
+      if {$i + 1 < [llength $cells] && [[[lindex $cells [expr {$i + 1}] 2] getMaster] getName] eq $::tie_master} {
+        set next [expr {$next - $::site_width}]
+      }
+      if {[$inst getBBox] ne "" && [[$inst getBBox] yMin] == $y} {
+        dict set room [$inst getName] [expr {$next - $x1}]
+      }
+    }
+  }
+  return $room
+}
+proc grow_in_place {names} {
+  if {![llength $names]} {
+    return 0
+  }
+  set room [room_to_the_right]
+  set count 0
+  foreach name [lsort -unique $names] {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [dict exists $::added_cells $name] || [$inst isDoNotTouch] || ![dict exists $room $name]
+        || [$inst getPlacementStatus] ni {PLACED LOCKED} || [string match spare_* $name]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} [$master getName] -> family size]} {
+      continue
+    }
+    set best {}
+    foreach library [$::db getLibs] {
+      foreach other [$library getMasters] {
+        if {[regexp "^${family}_(\\d+)\$" [$other getName] -> other_size] && $other_size > $size
+            && [usable_master [$other getName]]
+            && [$other getWidth] - [$master getWidth] <= [dict get $room $name]
+            && ($best eq {} || $other_size < [lindex $best 0])} {
+          set best [list $other_size $other]
+        }
+      }
+    }
+    if {$best eq {}} {
+      continue
+    }
+    # the lower left corner stays where it was, so that a mirrored cell grows to the right as well
+    lassign [$inst getLocation] x y
+    $inst swapMaster [lindex $best 1]
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    if {[$box xMin] != $x || [$box yMin] != $y} {
+      error "eco: $name moved when it grew"
+    }
+    dict set room $name [expr {[dict get $room $name] - ([[lindex $best 1] getWidth] - [$master getWidth])}]
+    dict set ::resized $name [[lindex $best 1] getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        touch [$iterm getNet]
+      }
+    }
+    incr count
+  }
+  return $count
+}
+
+# start-layout drivers on the paths that miss setup, and of the change's nets over a slew or load limit
+# On the paths, only the first few drivers from the worst path on: on revision B, 89 cells grown at once
+# on 100 failing paths and their nets routed anew took setup from -0.17 to -0.80 ns under the bound
+# (run Z4)
+set grow_per_round 10
+proc drivers_to_grow {} {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -sort_by_slack -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [llength [lsort -unique $names]] < $::grow_per_round} {
+        set iterm [$::block findITerm [get_full_name $pin]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"
+            && ![dict exists $::added_cells [[$iterm getInst] getName]] && ![[$iterm getInst] isDoNotTouch]} {
+          lappend names [[$iterm getInst] getName]
+        }
+      }
+    }
+  }
+  coupling plain
+  set limit [sta::max_slew_check_limit]
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+          lappend names [[$iterm getInst] getName]
+        }
+      }
+    }
+  }
+  coupling bound
+  return $names
+}
+
 # repair sizes and buffers the new cells and the nets that the change touched; every other cell and net
 # is held dont_touch meanwhile, and locked too, since repair shifts dont_touch neighbours to make room.
 # The cells that repair adds join the patch.
 proc repair_patch {} {
+  puts "eco: [grow_in_place [drivers_to_grow]] cells of the start layout grow in place"
   set snapshot [patch_snapshot]
   set held {}
   set locked {}
@@ -681,7 +827,10 @@ proc repair_patch {} {
   foreach inst [$::block getInsts] {
     dict set present [$inst getName] 1
   }
+  coupling plain
+  coupling plain
   repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+  coupling bound
   repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves
   repair_timing -hold -hold_margin $::hold_margin
   foreach object $held {
@@ -757,18 +906,35 @@ proc route_detours {} {
 proc extract {} {
   write_def $::pnr_dir/eco_extract.def
   extract_layout $::pnr_dir/eco_extract.def $::pnr_dir/8_route_ {slow max fast min}
+  set ::extracted 1
+  coupling plain
+  read_constraints
+  set ::plain_slacks [list [sta::worst_slack -max] [sta::worst_slack -min]]
+  coupling bound
+  set ::bound_slacks [list [sta::worst_slack -max] [sta::worst_slack -min]]
+  puts [format "eco: setup %.3f ns, hold %.3f ns as extracted; setup %.3f ns, hold %.3f ns under the crosstalk bound" \
+    {*}$::plain_slacks {*}$::bound_slacks]
+}
+
+# the last extraction read as it is (plain) or with each corner's coupling scaled as the crosstalk
+# bound scales it (bound); before the first extraction, placement estimates stand for both
+set extracted 0
+proc coupling {reading} {
+  if {!$::extracted} {
+    return
+  }
   foreach mode {func shift} {
     foreach corner {slow fast} {
-      read_spef -corner ${mode}_$corner $::pnr_dir/8_route_$corner.spef
+      set factor [expr {$reading eq "bound" ? [dict get $::coupling_factor $corner] : 1}]
+      read_spef -corner ${mode}_$corner -coupling_reduction_factor $factor $::pnr_dir/8_route_$corner.spef
     }
   }
-  read_constraints
-  puts [format "eco: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
 set pnr_dir $::env(PNR_DIR)
 file mkdir $pnr_dir
-set setup_margin 0.05
+# before routing, placement estimates carry no coupling: the first repair keeps a margin for it
+set setup_margin 0.3
 set hold_margin 0.1
 set electrical_margin 0
 estimate_parasitics -placement
@@ -891,29 +1057,50 @@ proc split_nets {} {
 set split_buffer sky130_fd_sc_hd__buf_4
 
 set isolation_buffer sky130_fd_sc_hd__buf_2
-for {set round 1} {$round <= 4} {incr round} {
-  set timing_met [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0}]
-  set electrical_met [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
-  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
+set setup_margin 0.0
+# the change may add or move at most 300 cells: repair starts no round at or over this count, since a
+# round of repair has added up to 35 cells (run Z5: 24 on revision B, from 256 to 280)
+set cell_allowance 265
+proc added_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_places [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+for {set round 1} {$round <= 8} {incr round} {
+  set timing_met [expr {[lindex $bound_slacks 0] >= 0 && [lindex $bound_slacks 1] >= 0}]
+  coupling plain
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  set electrical_met [expr {$slews == 0 && $loads == 0}]
+  puts "eco: round $round, $slews slew and $loads load violations as extracted"
   if {$timing_met && $electrical_met} {
+    break
+  }
+  if {$electrical_met && [added_count] >= $cell_allowance} {
+    puts "eco: [added_count] cells added, at the allowance of $cell_allowance: no further repair"
     break
   }
   global_route -start_incremental
   set snapshot [patch_snapshot]
-  # both cures in one round: with setup still short, isolation alone took every round and left 31
-  # slew misses in place (first trial of the beam-edge change on layout Y2)
+  # all cures in one round: with setup still short, isolation alone took every round and left 31 slew
+  # misses in place (first trial of the beam-edge change on layout Y2), and repair waited behind it
   set changed 0
-  if {!$timing_met} {
-    incr changed [isolate]
-  }
   if {!$electrical_met} {
     incr changed [split_nets]
+  }
+  coupling bound
+  if {!$timing_met} {
+    incr changed [isolate]
   }
   if {$changed > 0} {
     legalize
     touch_changed $snapshot
-  } else {
-    set setup_margin 0.0
+  }
+  if {!$timing_met && [added_count] < $cell_allowance} {
     repair_patch
   }
   route_patch
@@ -952,9 +1139,12 @@ puts $report "cells added $added"
 puts $report "spare cells used $used_spares"
 puts $report "cells moved [llength $moved]"
 puts $report "cells removed [llength $removed]"
+puts $report "cells resized in place [dict size $resized]"
 puts $report "nets rerouted [dict size $touched]"
-puts $report [format "setup slack %.3f ns" [sta::worst_slack -max]]
-puts $report [format "hold slack %.3f ns" [sta::worst_slack -min]]
+puts $report [format "setup slack %.3f ns" [lindex $plain_slacks 0]]
+puts $report [format "hold slack %.3f ns" [lindex $plain_slacks 1]]
+puts $report [format "setup slack under the crosstalk bound %.3f ns" [lindex $bound_slacks 0]]
+puts $report [format "hold slack under the crosstalk bound %.3f ns" [lindex $bound_slacks 1]]
 puts $report "router violations $router_violations"
 puts $report "antenna violations $antenna_violations"
 foreach {name spare} $spare_uses {
@@ -972,6 +1162,9 @@ foreach name [dict keys $touched] {
 }
 foreach name $removed {
   puts $report "removed $name"
+}
+dict for {name master} $resized {
+  puts $report "resized $name $master"
 }
 close $report
 
