@@ -280,9 +280,11 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
        netlists. In a trial on run Y2's database the beam-edge change split nets with buffers in
        north channel 1.
      - medium
-     - None yet. The change stages are judged by their global routes (no edge over capacity in the
-       router's log); the channel bound is not run on their layouts.
-     - global-route check of both change stages in the release run R5
+     - The channel bound now runs on each change stage's routed layout, an own check of the sign-off
+       target (``eco1-channels``, ``revb-channels``), with the signal wires taken out in its
+       session. The rounding change keeps 5.9% free on the north row; revision B keeps 3.6% and
+       fails the 5%: a listed miss, with the global routes still ending with no edge over capacity.
+     - release run R9: rounding change 5.9%, revision B 3.6% (fails)
    * - E1
      - No bench had run the beam-edge bit: the frozen bench's ``+revision=B`` wrote CONTROL bit 1
        and kept revision A's register mask and expected statistics.

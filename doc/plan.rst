@@ -1162,8 +1162,16 @@ the func mode stays under its case analysis (only the shift mode frees ``scan_en
 ``test_mode`` for repair), and the constraints are read again after each extraction, so that the
 port budgets count from the register at the mean clock arrival of the extracted tree. Without
 either, the stage read up to 0.36 ns more slack than the bound on the same files and stopped
-repairing too early (run Y6). The change stage times the same way but on the coupling as
-extracted: under the doubled coupling its isolation and splitting steps do not converge.
+repairing too early (run Y6). The change stage times the same way once its nets are routed: it
+repairs setup with the slow corner's coupling doubled and hold with the fast corner's grounded,
+and judges slews and loads on the coupling as extracted, as sign-off does (runs Z1 to Z5). Up to
+ten drivers of revision A on failing paths a round, and the drivers of the change's nets over a
+slew limit, grow in place to the next size that their row has room for, keeping their origin, so
+that no cell moves; spare cells serve only within 20 um of a new gate's place. Repair starts no
+round at 265 added cells or more, inside the changes' allowance of 300. The rounding change then
+holds the bound; revision B stops at the allowance, short of it on structure paths that the
+beam-edge change's new wires slow by coupling. A spacing rule on the changes' long nets was tried
+and left out (runs Z2, Z3).
 
 
 Spare cells

@@ -333,3 +333,26 @@ were not read again: their logs were not kept.
      - 0
      - 741,992 (A, sign-off)
      - :doc:`r8-release`
+   * - Z1 to Z5
+     - working tree from 0ae9684 to 5728bc0; change stages on release 1.1's revision A
+     - both change stages, the rounding change's finish and crosstalk bound (Z1, Z4)
+     - +0.415 as extracted; rounding change +0.016 (Z1) and +0.032 (Z4, Z5) under the crosstalk
+       bound; revision B +0.004 with 335 cells (Z1), -0.118 at the allowance (Z5)
+     - 0 under the bound for the rounding change
+     - +0.097
+     - not read (run R9 reads it)
+     - 0 router (Z3's revision B stopped with 10,374)
+     - not measured
+     - :doc:`z1-z5-change-timing`
+   * - R9
+     - 5728bc0 (clean clone)
+     - make signoff: SIGNOFF PASS on all three with the lock; every own check but revision B's
+       channel bound (3.6% free on the north row)
+     - +0.416 (A, rounding, B); under the crosstalk bound +0.048 (A), +0.032 (rounding), -0.096
+       (B, open)
+     - -0.531 under the bound (B)
+     - +0.104
+     - 0 (whole global route)
+     - 0
+     - 741,992 (A, sign-off)
+     - :doc:`r9-change-timing`
