@@ -79,22 +79,109 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# the band between the macro rows, where the logic stands: the channel bound (design review, case F10)
+# cuts each macro row, with its channels and its strip to the core edge, from the band along gcell rows,
+# and a net with pins on both sides crosses that cut. A gcell row belongs to a macro row when its centre
+# lies within the row's macros.
+proc band_bounds {} {
+  set core [$::block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set north [$core yMax]
+  set south [$core yMin]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box yMin] > $middle} {
+        set north [expr {min($north, [$box yMin])}]
+      } else {
+        set south [expr {max($south, [$box yMax])}]
+      }
+    }
+  }
+  set grid [$::block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "eco: the layout has no gcell grid"
+  }
+  set lines [concat [$grid getGridY] [[$::block getDieArea] yMax]]
+  set low [$core yMin]
+  set high [$core yMax]
+  for {set i 0} {$i < [llength $lines] - 1} {incr i} {
+    set a [lindex $lines $i]
+    set b [lindex $lines $i+1]
+    set middle_of_gcell [expr {($a + $b) / 2}]
+    if {$middle_of_gcell <= $south} {
+      set low [expr {max($low, $b)}]
+    }
+    if {$middle_of_gcell >= $north} {
+      set high [expr {min($high, $a)}]
+    }
+  }
+  return [list $low $high]
+}
+proc in_band {y} {
+  expr {$y >= [lindex $::band 0] && $y < [lindex $::band 1]}
+}
+# a pin where the channel bound counts it: a macro's pin just outside the edge that it sits on
+proc pin_y {iterm} {
+  set box [$iterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set outline [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set gaps [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
+      [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      2 {set y [expr {[$outline yMin] - 2 * $::dbu}]}
+      3 {set y [expr {[$outline yMax] + 2 * $::dbu}]}
+    }
+  }
+  return $y
+}
+# the lowest and highest origin of a cell in the band, a row inside each edge
+proc band_place {y height} {
+  set row [expr {round(2.72 * $::dbu)}]
+  expr {max([lindex $::band 0] + $row, min($y, [lindex $::band 1] - $row - $height))}
+}
+
 proc of_master {inst pattern} {
   string match $pattern [[$inst getMaster] getName]
 }
 
-# nets that carry the same signal behind a driver: the driver's net and those behind plain buffers
+# nets that carry the same signal behind a driver: the driver's net and those behind buffers of either
+# family (repair put clkbuf cells on data nets), and behind pairs of inverters. With plain buffers alone,
+# revision B's multiplexers tapped the capture registers' own nets in the north channels, whose copies
+# by the window and structure units stand behind a clkbuf or an inverter pair: 33 slew and 6 load
+# violations after the first route, and some 36 buffers for them (run R9)
 proc segments {net} {
   set found [list $net]
-  for {set i 0} {$i < [llength $found]} {incr i} {
-    foreach iterm [[lindex $found $i] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [of_master $inst *__buf_*]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL" && $output ni $found} {
-          lappend found $output
-        }
+  set flipped {}
+  set queue [list [list $net 0]]
+  for {set i 0} {$i < [llength $queue]} {incr i} {
+    lassign [lindex $queue $i] current inverted
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
+      set inst [$iterm getInst]
+      if {[of_master $inst *__buf_*] || [of_master $inst *__clkbuf_*]} {
+        set flip $inverted
+        set output [[$inst findITerm X] getNet]
+      } elseif {[of_master $inst *__inv_*] || [of_master $inst *__clkinv_*]} {
+        set flip [expr {!$inverted}]
+        set output [[$inst findITerm Y] getNet]
+      } else {
+        continue
+      }
+      if {$output eq "NULL" || [$output getSigType] ne "SIGNAL" || $output in $found || $output in $flipped} {
+        continue
+      }
+      if {$flip} {
+        lappend flipped $output
+      } else {
+        lappend found $output
+      }
+      lappend queue [list $output $flip]
     }
   }
   return $found
@@ -228,6 +315,7 @@ foreach link $links {
   dict incr uses [lrange $link 2 end]
 }
 set anchors [dict create]
+set driver_links {}
 set members [dict create]
 set fixed [dict create]
 foreach link $links {
@@ -240,7 +328,7 @@ foreach link $links {
       dict lappend members $source $name
     }
     driver {
-      dict lappend anchors $name [centre [$block findInst $source]]
+      lappend driver_links [list $name $source [lindex $link 4]]
     }
     port {
       set box [[$block findBTerm $source] getBBox]
@@ -274,15 +362,6 @@ foreach rewire $rewires {
     }
   }
 }
-set movable [concat [dict keys $cells] [dict keys $registers]]
-set everywhere {}
-dict for {name points} $anchors {
-  lappend everywhere {*}$points
-}
-dict for {net points} $fixed {
-  lappend everywhere {*}$points
-}
-
 proc mean {points} {
   set x 0
   set y 0
@@ -291,6 +370,42 @@ proc mean {points} {
     set y [expr {$y + [lindex $point 1]}]
   }
   list [expr {round($x / double([llength $points]))}] [expr {round($y / double([llength $points]))}]
+}
+
+# an existing signal pulls a new cell to the copy of that signal nearest to the pin that the cell
+# serves, where the cell will tap it, and otherwise to the signal's driver
+set served [dict create]
+dict for {net points} $fixed {
+  if {[dict exists $drivers $net]} {
+    dict set served [dict get $drivers $net] [mean $points]
+  }
+}
+foreach link $driver_links {
+  lassign $link name source pin
+  set inst [$block findInst $source]
+  if {[dict exists $served $name] && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+    set place [dict get $served $name]
+    set best {}
+    foreach segment [segments [[$inst findITerm $pin] getNet]] {
+      foreach iterm [$segment getITerms] {
+        set point [centre [$iterm getInst]]
+        if {$best eq {} || [distance $point $place] < [distance $best $place]} {
+          set best $point
+        }
+      }
+    }
+    dict lappend anchors $name $best
+  } else {
+    dict lappend anchors $name [centre $inst]
+  }
+}
+set movable [concat [dict keys $cells] [dict keys $registers]]
+set everywhere {}
+dict for {name points} $anchors {
+  lappend everywhere {*}$points
+}
+dict for {net points} $fixed {
+  lappend everywhere {*}$points
 }
 
 set nets_of [dict create]
@@ -322,6 +437,33 @@ for {set round 0} {$round < 30} {incr round} {
   }
 }
 
+# a new gate whose connections lie mostly in the band stands in the band: placed by its connections
+# near a channel's mouth, revision B's gates stood a row or two inside a macro row, each net to the
+# band then crossing the channel bound's cut (run V2: north row 4.8% free, against 5%)
+set band [band_bounds]
+set row_height [expr {round(2.72 * $dbu)}]
+foreach name $movable {
+  set points [expr {[dict exists $anchors $name] ? [dict get $anchors $name] : {}}]
+  foreach net [expr {[dict exists $nets_of $name] ? [dict get $nets_of $name] : {}}] {
+    if {[dict exists $fixed $net]} {
+      lappend points {*}[dict get $fixed $net]
+    }
+    foreach peer [dict get $members $net] {
+      if {$peer ne $name} {
+        lappend points [dict get $places $peer]
+      }
+    }
+  }
+  set inside 0
+  foreach point $points {
+    incr inside [expr {[in_band [lindex $point 1]] ? 1 : -1}]
+  }
+  lassign [dict get $places $name] x y
+  if {$inside >= 0 && ![in_band [expr {$y + $row_height / 2}]]} {
+    dict set places $name [list $x [band_place $y $row_height]]
+  }
+}
+
 # spare cells of the same function take the gates that they can, nearest first
 # only a spare close to the gate's place: spares up to 150 um away put nets of 130 to 140 um into the
 # rounding change's own path (run R8's layout), each a slow stage under the crosstalk bound
@@ -343,7 +485,8 @@ dict for {name fields} $cells {
   if {[dict exists $spares $family]} {
     foreach spare [dict get $spares $family] {
       set gap [distance [centre $spare] $place]
-      if {$gap <= $spare_radius && ($best eq {} || $gap < [distance [centre $best] $place])} {
+      if {$gap <= $spare_radius && ($best eq {} || $gap < [distance [centre $best] $place])
+          && [in_band [lindex [centre $spare] 1]] == [in_band [expr {[lindex $place 1] + $row_height / 2}]]} {
         set best $spare
       }
     }
@@ -597,6 +740,52 @@ dict for {name inst} $placed_gates {
 }
 
 proc legalize {} {
+  # a cell that the change added outside the band moves into it when fewer of its nets would then
+  # cross the channel bound's cut: repair put buffers for the band's loads at drivers in a macro row
+  foreach name [dict keys $::added_cells] {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    if {[in_band [expr {$y + $height / 2}]]} {
+      continue
+    }
+    set reach_band 0
+    set reach_row 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set band_pin 0
+      set row_pin 0
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          if {[in_band [pin_y $other]]} {
+            set band_pin 1
+          } else {
+            set row_pin 1
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[in_band [[$bterm getBBox] yMin]]} {
+          set band_pin 1
+        } else {
+          set row_pin 1
+        }
+      }
+      incr reach_band $band_pin
+      incr reach_row $row_pin
+    }
+    # in the band the nets that reach the macro row cross, and outside it those that reach the band
+    if {$reach_row < $reach_band} {
+      $inst setLocation $x [band_place $y $height]
+      puts "eco: $name moves into the band, [expr {$reach_band - $reach_row}] fewer nets across the macro row's cut"
+    }
+  }
   set held {}
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::added_cells [$inst getName]]} {
@@ -671,6 +860,12 @@ proc room_to_the_right {} {
       dict lappend rows [expr {$bottom + $index * $pitch}] [list [$box xMin] [$box xMax] $inst]
     }
   }
+  # a row ends at the core's edge or where the floorplan cut it for a macro's halo
+  set segments [dict create]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+  }
   set room [dict create]
   set core_right [[$::block getCoreArea] xMax]
   set ::site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
@@ -679,6 +874,14 @@ proc room_to_the_right {} {
     for {set i 0} {$i < [llength $cells]} {incr i} {
       lassign [lindex $cells $i] x0 x1 inst
       set next [expr {$i + 1 < [llength $cells] ? [lindex $cells [expr {$i + 1}] 0] : $core_right}]
+      set row_end $x0
+      foreach segment [expr {[dict exists $segments $y] ? [dict get $segments $y] : {}}] {
+        if {[lindex $segment 0] <= $x0 && $x0 < [lindex $segment 1]} {
+          set row_end [lindex $segment 1]
+        }
+      }
+      # (run V1: four cells grown past the end of their row)
+      set next [expr {min($next, $row_end)}]
       # a tie cell keeps a site free on each side (npc.2; the legalization's padding)
       if {$i + 1 < [llength $cells] && [[[lindex $cells [expr {$i + 1}] 2] getMaster] getName] eq $::tie_master} {
         set next [expr {$next - $::site_width}]
@@ -760,8 +963,10 @@ proc drivers_to_grow {} {
     }
   }
   coupling plain
+  # the limit of the worst slew check is a violation's limit only while there is one: with none it can
+  # be the lower limit of a macro pin, and 129 cells grew on nets that broke no limit (run V1)
   set limit [sta::max_slew_check_limit]
-  foreach name [dict keys $::touched] {
+  foreach name [expr {[sta::max_slew_violation_count] > 0 ? [dict keys $::touched] : {}}] {
     set net [$::block findNet $name]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
