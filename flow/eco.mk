@@ -13,7 +13,7 @@ ECO_CONES = python3 scripts/eco_cones.py --top $(TOP) --liberty $(CELL_LIBERTY_S
 
 .PHONY: eco1 revb eco1-equiv-routed revb-equiv-routed eco1-scan-shift revb-scan-shift \
   eco1-sram-slew revb-sram-slew eco1-coupling-bound revb-coupling-bound eco1-anatomy revb-anatomy \
-  eco1-channels revb-channels
+  eco1-channels revb-channels eco1-cells-picture revb-cells-picture
 
 # revision A's final database is named by its absolute path, so that make compares its date and never
 # reruns the flow that made it: a new placement would undo what the change keeps frozen
@@ -76,6 +76,15 @@ $$($(1)_DIR)/pnr/channels.rpt: $$($(1)_DIR)/pnr/8_route.odb scripts/channel_boun
 	  $$(PNR_RUN) -log $$($(1)_DIR)/pnr/channels.log scripts/channel_bound.tcl || (rm -f $$@; exit 1)
 
 $(2)-channels: $$($(1)_DIR)/pnr/channels.rpt
+
+# the cells that this change added or took as spares, yellow over the final placement (a picture for
+# the run records)
+$(2)-cells-picture: $$($(1)_DIR)/final/$$(TOP).def $$($(1)_DIR)/pnr/eco.rpt scripts/picture.tcl
+	awk 'BEGIN {printf "set path_old_cells {}\nset path_nets {}\nset path_new_cells {"} \
+	  /^added / {printf " {%s}", $$$$2} /^spare / && $$$$2 != "cells" {printf " {%s}", $$$$3} END {print " }"}' \
+	  $$($(1)_DIR)/pnr/eco.rpt > $$($(1)_DIR)/final/cells.marks
+	$$(PNR_ENV) PICTURE_DEF=$$< PICTURE_MARKS=$$($(1)_DIR)/final/cells.marks \
+	  PICTURE_PNG=$$($(1)_DIR)/final/cells.png PICTURE_WIDTH=1200 $$(PICTURE_RUN) scripts/picture.tcl
 
 # the worst paths of each update unit, the new cells of this change and of those before it marked
 $(2)-anatomy:
