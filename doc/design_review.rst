@@ -282,9 +282,12 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
      - medium
      - The channel bound now runs on each change stage's routed layout, an own check of the sign-off
        target (``eco1-channels``, ``revb-channels``), with the signal wires taken out in its
-       session. The rounding change keeps 5.9% free on the north row; revision B keeps 3.6% and
-       fails the 5%: a listed miss, with the global routes still ending with no edge over capacity.
-     - release run R9: rounding change 5.9%, revision B 3.6% (fails)
+       session. In run R9 revision B kept 3.6% free on the north row and failed the 5%: its
+       multiplexers tapped capture registers in the channels, with buffers there, and some of its
+       gates stood just inside the macro row. The change stage now taps the copy of a signal
+       nearest to the served pin and keeps new cells in the band between the macro rows unless
+       more of their nets reach a macro row (runs V1 to V5).
+     - release run R10: rounding change 5.9%, revision B 5.3% (R9: 3.6%, failed)
    * - E1
      - No bench had run the beam-edge bit: the frozen bench's ``+revision=B`` wrote CONTROL bit 1
        and kept revision A's register mask and expected statistics.

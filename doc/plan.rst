@@ -1168,10 +1168,18 @@ and judges slews and loads on the coupling as extracted, as sign-off does (runs 
 ten drivers of revision A on failing paths a round, and the drivers of the change's nets over a
 slew limit, grow in place to the next size that their row has room for, keeping their origin, so
 that no cell moves; spare cells serve only within 20 um of a new gate's place. Repair starts no
-round at 265 added cells or more, inside the changes' allowance of 300. The rounding change then
-holds the bound; revision B stops at the allowance, short of it on structure paths that the
-beam-edge change's new wires slow by coupling. A spacing rule on the changes' long nets was tried
-and left out (runs Z2, Z3).
+round at 265 added cells or more, inside the changes' allowance of 300. A spacing rule on the
+changes' long nets was tried and left out (runs Z2, Z3).
+
+A new gate taps the copy of an existing signal nearest to the pin that it serves, behind buffers of
+either family and pairs of inverters, and is placed by that copy rather than by the signal's driver.
+Revision B's multiplexers read capture registers that stand in the macro rows' channels; tapping
+their own nets there had cost about 36 buffers for slews and 90 mm of wire, and the change reached
+its allowance short of the bound (run R9). New gates whose connections lie mostly in the band
+between the macro rows stand in it, and a spare cell serves only on its gate's side of that line,
+so that the change adds few nets to the channel bound's cuts. Slew-driven growth runs only while a
+slew limit is broken. Revision B then holds the bound with about 240 cells added, and its north
+row keeps 5.3% of its tracks free (runs V1 to V5).
 
 
 Spare cells

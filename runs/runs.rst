@@ -356,3 +356,26 @@ were not read again: their logs were not kept.
      - 0
      - 741,992 (A, sign-off)
      - :doc:`r9-change-timing`
+   * - V1 to V5
+     - working tree from 5dd3e77 to 65125dc; change stages on release 1.1's revision A
+     - both change stages (V4, V5: the rounding change and its finish rebuilt first), channel bound
+       on each routed stage
+     - +0.415 as extracted; under the crosstalk bound revision B +0.010 (V2), +0.006 (V3), +0.003
+       (V4, V5), the rounding change +0.010 (V4)
+     - 0 under the bound (V2 to V5)
+     - +0.105
+     - not read (run R10 reads it)
+     - 0 router (V1 stopped in legalization)
+     - not measured
+     - :doc:`v1-v5-change-placement`
+   * - R10
+     - bf4f673 (clean clone); release 1.2
+     - release run: SIGNOFF PASS on all three with the lock, every own check with the pending list
+       empty, release bars on both revisions
+     - +0.416 (A, rounding, B); under the crosstalk bound +0.048 (A), +0.010 (rounding), +0.003 (B)
+     - 0, also under the bound
+     - +0.104
+     - 0 (whole global route)
+     - 0
+     - 741,992 (A, sign-off)
+     - :doc:`r10-release`

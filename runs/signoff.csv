@@ -20,7 +20,7 @@ osrad_eco1,bench_busy_from_ns,1340
 osrad_eco1,bench_busy_to_ns,1.40027e+06
 osrad_eco1,bench_latency_cycles,80
 osrad_eco1,bench_trip_cycles,132646
-osrad_eco1,cell_area_um2,742638
+osrad_eco1,cell_area_um2,742617
 osrad_eco1,core_area_um2,4.80078e+06
 osrad_eco1,die_area_um2,4.89589e+06
 osrad_eco1,eco_cells_added_or_moved,215
@@ -29,26 +29,26 @@ osrad_eco1,exceptions,10
 osrad_eco1,hold_slack_ns,0.106082
 osrad_eco1,max_delays_ns,15
 osrad_eco1,period_ns,10
-osrad_eco1,power_mw,278.114
-osrad_eco1,setup_slack_ns,0.415971
+osrad_eco1,power_mw,278.112
+osrad_eco1,setup_slack_ns,0.415951
 osrad_eco1,synth_cells,68562
 osrad_eco1,timed_endpoints,49012
-osrad_eco1,wire_length_um,2.87984e+06
+osrad_eco1,wire_length_um,2.87985e+06
 osrad_revb,bench_busy_from_ns,1340
 osrad_revb,bench_busy_to_ns,1.40027e+06
 osrad_revb,bench_latency_cycles,80
 osrad_revb,bench_trip_cycles,132646
-osrad_revb,cell_area_um2,745487
+osrad_revb,cell_area_um2,745182
 osrad_revb,core_area_um2,4.80078e+06
 osrad_revb,die_area_um2,4.89589e+06
-osrad_revb,eco_cells_added_or_moved,287
+osrad_revb,eco_cells_added_or_moved,242
 osrad_revb,excepted_endpoints,1148
 osrad_revb,exceptions,10
-osrad_revb,hold_slack_ns,0.104451
+osrad_revb,hold_slack_ns,0.104394
 osrad_revb,max_delays_ns,15
 osrad_revb,period_ns,10
-osrad_revb,power_mw,279.752
-osrad_revb,setup_slack_ns,0.415972
+osrad_revb,power_mw,278.902
+osrad_revb,setup_slack_ns,0.415952
 osrad_revb,synth_cells,68732
 osrad_revb,timed_endpoints,49041
-osrad_revb,wire_length_um,2.96993e+06
+osrad_revb,wire_length_um,2.91909e+06
