@@ -188,6 +188,25 @@ proc terminal_gcell {box inst} {
   return [list [$::grid getXIdx $x] [$::grid getYIdx $y]]
 }
 
+# tracks that a net of a non-default rule takes at a cut: its own and those that its wider spacing
+# and width close on either side, on the signal layer where that is most
+proc rule_tracks {net} {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    return 1
+  }
+  set most 1
+  foreach layer_rule [$rule getLayerRules] {
+    set layer [$layer_rule getLayer]
+    if {$layer ni [concat $::horizontal $::vertical]} {
+      continue
+    }
+    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing] + ([$layer_rule getWidth] - [$layer getWidth]) / 2.0}]
+    set most [expr {max($most, 1 + 2 * int(ceil(max(0.0, $extra) / [$layer getPitch])))}]
+  }
+  return $most
+}
+
 set crossing [lrepeat [llength $channels] 0]
 set inside [lrepeat [llength $channels] 0]
 foreach net [$block getNets] {
@@ -218,7 +237,7 @@ foreach net [$block getNets] {
       }
     }
     if {$in && $out} {
-      lset crossing $k [expr {[lindex $crossing $k] + 1}]
+      lset crossing $k [expr {[lindex $crossing $k] + [rule_tracks $net]}]
     } elseif {$in} {
       lset inside $k [expr {[lindex $inside $k] + 1}]
     }
@@ -287,6 +306,7 @@ foreach channel $channels g $crossing c $capacities edges $edge_counts nets $ins
 }
 set summary [format "least free share %.1f%% on %s, limit %.0f%%" [expr {100 * $least_free}] $least_name \
   [expr {100 * $free_share}]]
+puts $report "g counts the nets that cross a cut, a net of a non-default rule as the tracks that the rule takes."
 puts $report $summary
 puts $summary
 close $report
