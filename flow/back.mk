@@ -62,6 +62,20 @@ coupling-bound: scripts/coupling_bound.tcl
 	  COUPLING_HOLD_FACTOR=$(COUPLING_HOLD_FACTOR) COUPLING_LAYOUT=$(COUPLING_LAYOUT) COUPLING_RUN="$(BACK_RUN)" \
 	  $(BACK_RUN) -log $(FINAL_DIR)/coupling_bound.log scripts/coupling_bound.tcl
 
+# peak coupled noise on every net of the final layout while its driver holds it, at the three corners,
+# judged on the clock, reset and SRAM control nets; like the coupling bound it runs on every call and
+# names no layout file
+GLITCH_CORNERS = slow:$(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib:$(FINAL_DIR)/osrad_slow.spef \
+  typical:$(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib:$(FINAL_DIR)/osrad_typical.spef \
+  fast:$(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib:$(FINAL_DIR)/osrad_fast.spef
+
+.PHONY: glitch-bound
+glitch-bound: private BACK_THREADS = 4
+glitch-bound: scripts/glitch_bound.py scripts/glitch_bound.tcl
+	$(BACK_ENV) GLITCH_RUN="$(BACK_RUN)" python3 scripts/glitch_bound.py --database $(FINAL_DIR)/osrad.odb \
+	  $(addprefix --corner ,$(GLITCH_CORNERS)) --sram-liberty $(VIEWS_DIR)/$(SRAM).lib \
+	  --session scripts/glitch_bound.tcl --report $(FINAL_DIR)/glitch_bound.rpt
+
 $(FINAL_DIR)/osrad.png: $(FINAL_DIR)/osrad.def scripts/picture.tcl
 	$(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(PICTURE_RUN) scripts/picture.tcl
 

@@ -12,7 +12,8 @@ ECO_CONES = python3 scripts/eco_cones.py --top $(TOP) --liberty $(CELL_LIBERTY_S
             $(foreach cell,$(DONT_USE_CELLS),--dont-use '$(cell)')
 
 .PHONY: eco1 revb eco1-equiv-routed revb-equiv-routed eco1-scan-shift revb-scan-shift \
-  eco1-sram-slew revb-sram-slew eco1-sram-skew revb-sram-skew eco1-coupling-bound revb-coupling-bound eco1-anatomy revb-anatomy \
+  eco1-sram-slew revb-sram-slew eco1-sram-skew revb-sram-skew eco1-coupling-bound revb-coupling-bound \
+  eco1-glitch-bound revb-glitch-bound eco1-anatomy revb-anatomy \
   eco1-channels revb-channels eco1-cells-picture revb-cells-picture
 
 # revision A's final database is named by its absolute path, so that make compares its date and never
@@ -73,6 +74,9 @@ $(2)-coupling-bound:
 $(2)-sram-skew: $$($(1)_DIR)/final/$$(TOP).def
 	$$(MAKE) -o $$($(1)_DIR)/final/$$(TOP).def $$($(1)_DIR)/final/sram_skew.rpt FINAL_DIR=$$($(1)_DIR)/final \
 	  VIEWS_DIR=$$(ECO_VIEWS_DIR)
+
+$(2)-glitch-bound:
+	$$(MAKE) glitch-bound FINAL_DIR=$$($(1)_DIR)/final VIEWS_DIR=$$(ECO_VIEWS_DIR)
 
 # the channel bound on the change's routed layout (the design review's case F10): its cuts against the
 # nets that cross them once the change's cells stand
