@@ -74,7 +74,9 @@ glitch-bound: private BACK_THREADS = 4
 glitch-bound: scripts/glitch_bound.py scripts/glitch_bound.tcl
 	$(BACK_ENV) GLITCH_RUN="$(BACK_RUN)" python3 scripts/glitch_bound.py --database $(FINAL_DIR)/osrad.odb \
 	  $(addprefix --corner ,$(GLITCH_CORNERS)) --sram-liberty $(VIEWS_DIR)/$(SRAM).lib \
-	  --session scripts/glitch_bound.tcl --report $(FINAL_DIR)/glitch_bound.rpt
+	  --session scripts/glitch_bound.tcl --report $(FINAL_DIR)/glitch_bound.rpt \
+	  --cell-netlist $(PDK_REF)/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice \
+	  --resistor-corner $(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_high__cap_high.spice
 
 $(FINAL_DIR)/osrad.png: $(FINAL_DIR)/osrad.def scripts/picture.tcl
 	$(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(PICTURE_RUN) scripts/picture.tcl

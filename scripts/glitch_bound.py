@@ -219,6 +219,43 @@ class Library:
         return fastest['rise_transition'] * self.derate, fastest['fall_transition'] * self.derate
 
 
+# holding resistance of the tie cells, which have no tables: the kit's cell netlist ties an output to
+# its rail through one poly resistor, taken at the resistor corner given, with a poly contact at each
+# end counted in full
+def tie_resistances(netlist_path, corner_path):
+    parameters = {}
+    with open(corner_path) as channel:
+        for match in re.finditer(r'\b(rp1|rcp1)\s*=\s*([0-9.eE+-]+)', channel.read()):
+            parameters[match.group(1)] = float(match.group(2))
+    if set(parameters) != {'rp1', 'rcp1'}:
+        raise CheckError('%s: poly sheet and contact resistance (rp1, rcp1) not found' % corner_path)
+    ties = {}
+    cell = None
+    with open(netlist_path) as channel:
+        for line in channel:
+            words = line.split()
+            if not words:
+                continue
+            if words[0].lower() == '.subckt':
+                cell = words[1]
+                continue
+            if words[0].lower() == '.ends':
+                cell = None
+                continue
+            if cell and len(words) >= 6 and words[3] == 'sky130_fd_pr__res_generic_po':
+                sizes = dict(word.split('=', 1) for word in words[4:] if '=' in word)
+                width = float(sizes['w'].rstrip('u'))
+                length = float(sizes['l'].rstrip('u'))
+                ends = words[1:3]
+                for pin, rail in ((ends[0], ends[1]), (ends[1], ends[0])):
+                    if rail in ('VGND', 'VPWR') and pin not in ('VGND', 'VPWR'):
+                        resistance = parameters['rp1'] * length / width + 2 * parameters['rcp1']
+                        ties[(cell, pin)] = (resistance, resistance)
+    if not ties:
+        raise CheckError('%s: no tie resistor found' % netlist_path)
+    return ties
+
+
 class Libraries:
     def __init__(self, cell_library, sram_library):
         self.cell = cell_library
@@ -481,7 +518,7 @@ def path_resistances(net, path):
 
 
 def corner_bounds(job):
-    corner, spef_path, session_path, cell_path, sram_path = job
+    corner, spef_path, session_path, cell_path, sram_path, ties = job
     started = time.time()
     cell_library = read_liberty(cell_path)
     sram_library = read_liberty(sram_path)
@@ -600,6 +637,8 @@ def corner_bounds(job):
             raise CheckError('net %s has %s driver' % (net.name, record.kind))
         library = libraries.find(victim.cell)
         victim.resistance = library.holding_resistances(victim.cell, port)
+        if victim.resistance is None and (victim.cell, port) in ties:
+            victim.resistance = ties[(victim.cell, port)]
         victim.note = 'typical SRAM view' if library is sram_library else ''
         victim.total = net.ground + record.pins + sum(cap for _, _, cap in net.coupling)
         switching = 0.0
@@ -684,8 +723,9 @@ rising (held high) output transition against load between the two largest loads 
 arc and input slew, divided by ln((100 - lower) / (100 - upper)) of the library's slew thresholds (ln 4 for
 20-80%), the time constant of an RC step with that transition. There the drive and not the input slew sets
 the edge, and the large-signal slope overstates the resistance of a driver held at its rail, in its linear
-region. Input ports take the driving cell of the constraints. Tie cells have no tables, so the nets that
-they hold get the charge-sharing bound alone.
+region. Input ports take the driving cell of the constraints. Tie cells have no tables: the kit's cell
+netlist ties each output to its rail through one poly resistor, whose resistance at the high resistor
+corner, with a poly contact counted at each end, is their holding resistance.
 Rwire is the shortest resistor path in the extraction from the driver pin to the coupling node, which bounds
 the resistance that the node shares with any sink.
 Tagg is the aggressor's fastest 20-80% slew of that edge at its driver pin, from the timer at that corner in
@@ -730,7 +770,8 @@ class Outcome:
 
 def run_sessions(arguments, corners, outcome):
     base = os.path.splitext(arguments.report)[0]
-    missing = [path for path in [arguments.database, arguments.sram_liberty, arguments.session]
+    missing = [path for path in [arguments.database, arguments.sram_liberty, arguments.session,
+                                 arguments.cell_netlist, arguments.resistor_corner]
                + [path for _, liberty, spef in corners for path in (liberty, spef)] if not os.path.isfile(path)]
     command = os.environ.get('GLITCH_RUN', '').split()
     if not command:
@@ -739,6 +780,8 @@ def run_sessions(arguments, corners, outcome):
                     'database, %d extractions and %d Liberty files' % (len(corners), len(corners) + 1))
     if missing:
         return []
+
+    ties = tie_resistances(arguments.cell_netlist, arguments.resistor_corner)
 
     # one session after the other, each on the thread count that the command gives
     jobs = []
@@ -758,7 +801,7 @@ def run_sessions(arguments, corners, outcome):
         ok = status == 0 and os.path.isfile(data)
         outcome.verdict('session', ok, '%s: exit %s%s' % (name, status, '' if ok else ', see %s' % log))
         if ok:
-            jobs.append((name, spef, data, liberty, arguments.sram_liberty))
+            jobs.append((name, spef, data, liberty, arguments.sram_liberty, ties))
     return jobs
 
 
@@ -863,6 +906,7 @@ def check(arguments, corners, outcome, text):
     for name, liberty, spef in corners:
         text.append('%-8s %s with %s' % (name, spef, liberty))
     text.append('SRAM view %s' % arguments.sram_liberty)
+    text.append('tie resistors from %s at %s' % (arguments.cell_netlist, arguments.resistor_corner))
     text.append('constraints %s, functional mode, propagated clocks' % os.environ.get('SDC_FILE', '-'))
     text.append('')
     text.extend(METHOD.splitlines())
@@ -932,6 +976,8 @@ def main():
     parser.add_argument('--report', required=True)
     parser.add_argument('--jobs', type=int, default=3)
     parser.add_argument('--session-timeout', type=int, default=900)
+    parser.add_argument('--cell-netlist', required=True)
+    parser.add_argument('--resistor-corner', required=True)
     arguments = parser.parse_args()
     corners = []
     for text in arguments.corner:
