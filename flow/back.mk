@@ -74,7 +74,7 @@ glitch-bound: private BACK_THREADS = 4
 glitch-bound: scripts/glitch_bound.py scripts/glitch_bound.tcl
 	$(BACK_ENV) GLITCH_RUN="$(BACK_RUN)" python3 scripts/glitch_bound.py --database $(FINAL_DIR)/osrad.odb \
 	  $(addprefix --corner ,$(GLITCH_CORNERS)) --sram-liberty $(VIEWS_DIR)/$(SRAM).lib \
-	  --session scripts/glitch_bound.tcl --report $(FINAL_DIR)/glitch_bound.rpt \
+	  --session scripts/glitch_bound.tcl --report $(FINAL_DIR)/glitch_bound.rpt --layout $(COUPLING_LAYOUT) \
 	  --cell-netlist $(PDK_REF)/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice \
 	  --resistor-corner $(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_high__cap_high.spice
 

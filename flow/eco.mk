@@ -76,7 +76,7 @@ $(2)-sram-skew: $$($(1)_DIR)/final/$$(TOP).def
 	  VIEWS_DIR=$$(ECO_VIEWS_DIR)
 
 $(2)-glitch-bound:
-	$$(MAKE) glitch-bound FINAL_DIR=$$($(1)_DIR)/final VIEWS_DIR=$$(ECO_VIEWS_DIR)
+	$$(MAKE) glitch-bound FINAL_DIR=$$($(1)_DIR)/final VIEWS_DIR=$$(ECO_VIEWS_DIR) COUPLING_LAYOUT=osrad_$(2)
 
 # the channel bound on the change's routed layout (the design review's case F10): its cuts against the
 # nets that cross them once the change's cells stand

@@ -755,17 +755,39 @@ netlist file beside the database are not read; the database holds the same netli
 
 
 class Outcome:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.lines = []
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = pending or {}
+        self.failing = set()
 
-    def verdict(self, item, ok, detail):
+    def verdict(self, item, ok, detail, may_stay_open=False):
+        reason = self.pending.get(item)
         if ok:
             self.passed += 1
+            self.lines.append('PASS %s: %s' % (item, detail))
+        elif may_stay_open and reason and len(reason.split()) >= 3:
+            self.open += 1
+            self.failing.add(item)
+            self.lines.append('OPEN %s: %s [pending: %s]' % (item, detail, reason))
         else:
             self.failed += 1
-        self.lines.append('%s %s: %s' % ('PASS' if ok else 'FAIL', item, detail))
+            self.failing.add(item)
+            self.lines.append('FAIL %s: %s' % (item, detail))
+
+
+# open items of a layout, rows 'glitch LAYOUT.ITEM reason' of the pending list
+def read_pending(path, layout):
+    pending = {}
+    if path and os.path.isfile(path):
+        with open(path) as channel:
+            for row in channel:
+                match = re.match(r'^glitch\s+([^.\s]+)\.(\S+)\s*(.*)$', row)
+                if match and match.group(1) == layout:
+                    pending[match.group(2)] = match.group(3).strip()
+    return pending
 
 
 def run_sessions(arguments, corners, outcome):
@@ -860,7 +882,7 @@ def class_section(name, results, outcome, text):
                 detail += ', %d over: %s' % (len(failing), ', '.join(victim.name for victim in failing[:5]))
                 if len(failing) > 5:
                     detail += ', ...'
-            outcome.verdict('%s_%s' % (name, result['corner']), not failing, detail)
+            outcome.verdict('%s_%s' % (name, result['corner']), not failing, detail, may_stay_open=True)
         text.append('')
 
 
@@ -976,6 +998,8 @@ def main():
     parser.add_argument('--report', required=True)
     parser.add_argument('--jobs', type=int, default=3)
     parser.add_argument('--session-timeout', type=int, default=900)
+    parser.add_argument('--layout', default='osrad')
+    parser.add_argument('--pending', default='signoff/pending')
     parser.add_argument('--cell-netlist', required=True)
     parser.add_argument('--resistor-corner', required=True)
     arguments = parser.parse_args()
@@ -986,12 +1010,21 @@ def main():
             parser.error('--corner wants NAME:LIBERTY:SPEF, not %s' % text)
         corners.append(parts)
 
-    outcome = Outcome()
+    outcome = Outcome(read_pending(arguments.pending, arguments.layout))
     text = ['Glitch noise bound of %s' % arguments.database, '']
     try:
         check(arguments, corners, outcome, text)
     except Exception as error:
         outcome.verdict('crash', False, '%s: %s' % (type(error).__name__, error))
+
+    # a pending row must still cover a miss, with its reason
+    for item, reason in sorted(outcome.pending.items()):
+        if len(reason.split()) < 3:
+            outcome.verdict('pending', False, 'the row glitch %s.%s needs its reason, in three words or more'
+                            % (arguments.layout, item))
+        elif item not in outcome.failing:
+            outcome.verdict('pending', False, 'nothing fails under the row glitch %s.%s: remove the row'
+                            % (arguments.layout, item))
     text.append('Result')
     try:
         with open(arguments.report + '.part', 'w') as channel:
@@ -1004,7 +1037,7 @@ def main():
 
 
 def closing(outcome):
-    return 'glitch bound: %d passed, %d failed' % (outcome.passed, outcome.failed)
+    return 'glitch bound: %d passed, %d failed, %d open' % (outcome.passed, outcome.failed, outcome.open)
 
 
 if __name__ == '__main__':
