@@ -32,10 +32,10 @@ ci:
 # whole sign-off from a clean checkout: revision A, then both engineering changes on its database, the
 # command on each, and the project's own checks; every part runs, and any failure fails the target
 SIGNOFF_ARGS ?= -j 10
-OWN_CHECKS = check-floorplan channels route-log sram-skew sram-slew coupling-bound flow-gate scan-shift \
-  bench-unknown equiv-routed eco1-route-log eco1-channels eco1-sram-slew eco1-coupling-bound eco1-scan-shift \
-  eco1-equiv-routed revb-route-log revb-channels revb-sram-slew revb-coupling-bound revb-scan-shift revb-equiv-routed \
-  handoff
+OWN_CHECKS = check-floorplan channels route-log sram-skew sram-slew coupling-bound glitch-bound flow-gate scan-shift \
+  bench-unknown equiv-routed eco1-route-log eco1-channels eco1-sram-skew eco1-sram-slew eco1-coupling-bound \
+  eco1-glitch-bound eco1-scan-shift eco1-equiv-routed revb-route-log revb-channels revb-sram-skew revb-sram-slew \
+  revb-coupling-bound revb-glitch-bound revb-scan-shift revb-equiv-routed handoff
 
 signoff: gds eco1 revb eco1-cases revb-cases
 	status=0; \

@@ -7,7 +7,7 @@ SRAM_GDS = $(SRAM_REF)/gds/$(SRAM).gds
 BACK_ENV = $(PNR_ENV) FINAL_DIR=$(FINAL_DIR)
 BACK_SDC = $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/osrad_common.sdc
 
-.PHONY: cts route finish gds sram-skew cut-crossings coupling-bound final-picture
+.PHONY: cts route finish gds sram-skew cut-crossings coupling-bound final-picture clock-picture
 
 $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/6_place.odb flow/cts.tcl $(FLOW_SETTINGS) $(BACK_SDC)
 	$(BACK_ENV) $(BACK_RUN) -log $(PNR_DIR)/7_cts.log flow/cts.tcl
@@ -82,6 +82,14 @@ $(FINAL_DIR)/osrad.png: $(FINAL_DIR)/osrad.def scripts/picture.tcl
 	$(PNR_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(PICTURE_RUN) scripts/picture.tcl
 
 final-picture: $(FINAL_DIR)/osrad.png
+
+# the clock network over the final placement: clock cells in yellow, the nets of the clock rule in red
+$(FINAL_DIR)/clock.png: $(FINAL_DIR)/osrad.def scripts/clock_marks.tcl scripts/picture.tcl
+	MARKS_DB=$(FINAL_DIR)/osrad.odb MARKS_FILE=$(FINAL_DIR)/clock.marks $(BACK_RUN) scripts/clock_marks.tcl
+	$(PNR_ENV) PICTURE_DEF=$< PICTURE_MARKS=$(FINAL_DIR)/clock.marks PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	  $(PICTURE_RUN) scripts/picture.tcl
+
+clock-picture: $(FINAL_DIR)/clock.png
 
 # the worst func setup paths at the slow corner of each update unit, as extracted and under the
 # crosstalk bound, stage by stage, with a picture of each unit's paths over the placement; a report that

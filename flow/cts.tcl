@@ -14,13 +14,54 @@ foreach mode {func shift} {
   define_scene ${mode}_fast -mode $mode -liberty [list $fast_lib $sram_lib]
 }
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $signal_layers
+
+# clock trunks that stay in the band between the macro rows at double spacing; the nets at the
+# registers and those into the macro rows, the SRAM clock nets among them, keep the default rule,
+# since ruled nets into the channels left the north row's cut 3.6% of its tracks free (run W5). The
+# trunks stay off met1 and are timed on met2 and met3 wire.
+create_ndr -name clock_trunk -spacing *2
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_wire_rc -clock -layers {met3 met2}
 
 # one tree a clock, the SRAM clock pins balanced against the registers behind the same gate
 set clock_max_skew 0.15
 set_placement_padding -masters $tie_master -left 1 -right 1
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis -max_skew $clock_max_skew -apply_ndr none
 report_cts
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set band_low [$core yMin]
+set band_high [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+      set band_high [expr {min($band_high, [$box yMin])}]
+    } else {
+      set band_low [expr {max($band_low, [$box yMax])}]
+    }
+  }
+}
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set default_rule 0
+  foreach iterm [$net getITerms] {
+    set y [lindex [[$iterm getInst] getLocation] 1]
+    if {([$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]) || $y < $band_low || $y >= $band_high} {
+      set default_rule 1
+      break
+    }
+  }
+  if {!$default_rule} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+puts "cts: $trunks clock trunks at double spacing"
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 
 # the finish step fills the rows again
 remove_fillers
@@ -586,6 +586,43 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# registers that reach a pin through logic, each with the most cells on its way there
+proc fanin_registers {iterm} {
+  set depths [dict create]
+  set found [dict create]
+  set stack [list [list [$iterm getNet] 0]]
+  while {[llength $stack] && [dict size $depths] < 20000} {
+    set stack [lassign $stack entry]
+    lassign $entry net depth
+    if {$net eq "NULL" || ([dict exists $depths [$net getName]] && [dict get $depths [$net getName]] >= $depth)} {
+      continue
+    }
+    dict set depths [$net getName] $depth
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {![dict exists $found [$inst getName]] || [dict get $found [$inst getName]] < $depth} {
+          dict set found [$inst getName] $depth
+        }
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend stack [list [$input getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# a new register takes the clock leaf of the register within 250 um that feeds it through the most
+# cells, the likely launch of its longest path, else of the nearest register, so that the two clocks
+# part at a leaf and the crosstalk bound's early capture clock costs that path little
+set leaf_reach [expr {250 * $dbu}]
 set neighbours [dict create]
 foreach clock $clocks {
   lassign $clock name kind source pin
@@ -601,7 +638,20 @@ foreach clock $clocks {
   if {![llength $sinks]} {
     error "eco: no register behind $source for $name"
   }
-  attach $inst CLK [[[lindex $sinks 0] findITerm CLK] getNet]
+  set feeding [fanin_registers [$inst findITerm D]]
+  set leaf [lindex $sinks 0]
+  set deepest -1
+  foreach sink $sinks {
+    if {[distance [centre $sink] [centre $inst]] > $leaf_reach} {
+      break
+    }
+    if {[dict exists $feeding [$sink getName]] && [dict get $feeding [$sink getName]] > $deepest} {
+      set leaf $sink
+      set deepest [dict get $feeding [$sink getName]]
+    }
+  }
+  attach $inst CLK [[$leaf findITerm CLK] getNet]
+  puts "eco: $name takes the clock leaf of [$leaf getName]"
   dict set neighbours $name $sinks
 }
 
@@ -987,7 +1037,7 @@ proc drivers_to_grow {} {
 # repair sizes and buffers the new cells and the nets that the change touched; every other cell and net
 # is held dont_touch meanwhile, and locked too, since repair shifts dont_touch neighbours to make room.
 # The cells that repair adds join the patch.
-proc repair_patch {} {
+proc repair_patch {{sizing_only 0}} {
   puts "eco: [grow_in_place [drivers_to_grow]] cells of the start layout grow in place"
   set snapshot [patch_snapshot]
   set held {}
@@ -1032,12 +1082,16 @@ proc repair_patch {} {
   foreach inst [$::block getInsts] {
     dict set present [$inst getName] 1
   }
-  coupling plain
-  coupling plain
-  repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
-  coupling bound
-  repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves
-  repair_timing -hold -hold_margin $::hold_margin
+  if {$sizing_only} {
+    coupling bound
+    repair_timing -setup -setup_margin $::setup_margin -sequence size
+  } else {
+    coupling plain
+    repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+    coupling bound
+    repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves
+    repair_timing -hold -hold_margin $::hold_margin
+  }
   foreach object $held {
     $object setDoNotTouch 0
   }
@@ -1121,8 +1175,8 @@ proc extract {} {
     {*}$::plain_slacks {*}$::bound_slacks]
 }
 
-# the last extraction read as it is (plain) or with each corner's coupling scaled as the crosstalk
-# bound scales it (bound); before the first extraction, placement estimates stand for both
+# the last extraction read as it is (plain) or under the crosstalk bound (bound); before the first
+# extraction, placement estimates stand for both
 set extracted 0
 proc coupling {reading} {
   if {!$::extracted} {
@@ -1130,8 +1184,11 @@ proc coupling {reading} {
   }
   foreach mode {func shift} {
     foreach corner {slow fast} {
-      set factor [expr {$reading eq "bound" ? [dict get $::coupling_factor $corner] : 1}]
-      read_spef -corner ${mode}_$corner -coupling_reduction_factor $factor $::pnr_dir/8_route_$corner.spef
+      if {$reading eq "bound"} {
+        read_bound_parasitics ${mode}_$corner $::pnr_dir/8_route_$corner.spef
+      } else {
+        read_spef -corner ${mode}_$corner $::pnr_dir/8_route_$corner.spef
+      }
     }
   }
 }
@@ -1285,9 +1342,36 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$timing_met && $electrical_met} {
     break
   }
+  # at the allowance, a round that misses setup only grows drivers in place and sizes the change's own
+  # cells, which adds no cell
   if {$electrical_met && [added_count] >= $cell_allowance} {
-    puts "eco: [added_count] cells added, at the allowance of $cell_allowance: no further repair"
-    break
+    puts "eco: [added_count] cells added, at the allowance of $cell_allowance: sizing alone"
+    set before [dict size $::resized]
+    set masters [dict create]
+    foreach name [dict keys $::added_cells] {
+      set inst [$::block findInst $name]
+      if {$inst ne "NULL"} {
+        dict set masters $name [[$inst getMaster] getName]
+      }
+    }
+    global_route -start_incremental
+    repair_patch 1
+    set sized 0
+    dict for {name master} $masters {
+      set inst [$::block findInst $name]
+      if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+        incr sized
+      }
+    }
+    if {$sized == 0 && [dict size $::resized] == $before} {
+      puts "eco: nothing grew or was sized: no further repair"
+      route_patch
+      break
+    }
+    route_patch
+    route_detours
+    extract
+    continue
   }
   global_route -start_incremental
   set snapshot [patch_snapshot]

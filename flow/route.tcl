@@ -32,7 +32,7 @@ proc read_constraints {} {
 read_constraints
 
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # global route; where the tracks can't carry the wires the router routes met3 and met4 at the least
@@ -50,8 +50,10 @@ report_worst_slack -min
 repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
 check_placement
 
-# repair on the global routes, with some setup slack and slew kept for the extraction and the diodes
-set setup_margin 0.05
+# repair on the global routes, with some setup slack and slew kept for the extraction and the diodes;
+# with 0.05 ns of setup in hand the rounds after routing left a port path 0.03 ns short under the
+# crosstalk bound (run W7)
+set setup_margin 0.1
 set hold_margin 0.1
 set electrical_margin 20
 estimate_parasitics -global_routing
@@ -71,9 +73,9 @@ detailed_route -output_drc $pnr_dir/8_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # timing on extracted wires, slow corner with the maximum rules and fast with the minimum, each
-# with its coupling scaled as the crosstalk bound scales it. The constraints are read again on the
-# coupling as extracted, so the port budgets count from the arrivals that sign-off's timing sees; read
-# before extraction, they took a reference whose arrival put 0.2 ns more slack on the scan outputs.
+# under the crosstalk bound. The constraints are read again on the coupling as extracted, so the port
+# budgets count from the arrivals that sign-off's timing sees; read before extraction, they took a
+# reference whose arrival put 0.2 ns more slack on the scan outputs.
 proc extract_corners {} {
   extract_layout $::pnr_dir/8_route.def $::pnr_dir/8_route_ {slow max fast min}
   foreach mode {func shift} {
@@ -84,8 +86,7 @@ proc extract_corners {} {
   read_constraints
   foreach mode {func shift} {
     foreach corner {slow fast} {
-      read_spef -corner ${mode}_$corner -coupling_reduction_factor [dict get $::coupling_factor $corner] \
-        $::pnr_dir/8_route_$corner.spef
+      read_bound_parasitics ${mode}_$corner $::pnr_dir/8_route_$corner.spef
       report_checks -scenes ${mode}_$corner -path_delay max -format slack_only
       report_checks -scenes ${mode}_$corner -path_delay min -format slack_only
     }
@@ -118,8 +119,7 @@ proc electrical_shares {} {
   set shares [list [sta::max_slew_check_slack_limit] [sta::max_capacitance_check_slack_limit]]
   foreach mode {func shift} {
     foreach corner {slow fast} {
-      read_spef -corner ${mode}_$corner -coupling_reduction_factor [dict get $::coupling_factor $corner] \
-        $::pnr_dir/8_route_$corner.spef
+      read_bound_parasitics ${mode}_$corner $::pnr_dir/8_route_$corner.spef
     }
   }
   return $shares

@@ -20,6 +20,8 @@ set site unithd
 
 # routing
 set signal_layers met1-met4
+# clock trunks, the clock nets that reach no register or macro, stay off met1
+set clock_trunk_layers met2-met4
 set supply_layers {met4 met5}
 
 # floorplan
@@ -277,11 +279,16 @@ proc fence_port_paths {} {
   puts "fence: $added port path buffers joined the ring port fences"
 }
 
-# repair after routing times the slow corner with the extracted coupling doubled and the fast corner
-# without it, the crosstalk bound's setup and hold cases at the corner where each binds. Timed with
-# the coupling as extracted, release 1.0's layout missed setup under the bound by 1.24 ns, mostly on
-# long wires to the scan outputs.
-set coupling_factor {slow 2 fast 0}
+# repair after routing times each corner under the crosstalk bound: coupling doubled on late arrivals
+# and grounded on early ones, so that a capture clock runs early against its launch for setup and late
+# for hold. With one factor on every net of a corner (release 1.2), launch and capture clocks moved
+# together, and the layout missed the split reading by 0.48 ns of setup and 0.45 ns of hold (run R10).
+set coupling_late 2
+set coupling_early 0
+proc read_bound_parasitics {scene spef} {
+  read_spef -corner $scene -max -coupling_reduction_factor $::coupling_late $spef
+  read_spef -corner $scene -min -coupling_reduction_factor $::coupling_early $spef
+}
 
 # views of one stage's database
 proc load_views {} {
