@@ -982,7 +982,7 @@ def check(arguments, corners, outcome, text):
     for section in ('Read', 'Method', 'Thresholds', 'Classes', 'Clock nets', 'Asynchronous set and reset nets',
                     'SRAM controls', 'Data nets', 'Not covered'):
         outcome.verdict('report', section in text, 'section \'%s\'' % section)
-    judged = sum(1 for line in outcome.lines if re.match(r'(PASS|FAIL) (clock|reset|sram)_', line))
+    judged = sum(1 for line in outcome.lines if re.match(r'(PASS|FAIL|OPEN) (clock|reset|sram)_', line))
     outcome.verdict('report', judged == len(JUDGED) * len(corners), '%d class verdicts of %d'
                     % (judged, len(JUDGED) * len(corners)))
     text.append('run time %.0f s' % (time.time() - started))
