@@ -7,7 +7,8 @@ S1 to S4. Cases B1 to B8 were found while the design was built and laid out. The
 the 58% outline had a read of its own (F1 to F5), with only the requirements and the plan's Floorplan
 section. The floorplan of release 1.1 had another (F6 to F10), with the change, its plan sections
 and the records of runs X4, X5 and Y2. The two engineering changes had one too (E1 to E6), with the
-requirements, their specification and the change plan. Every row below changed the plan or the design, or gives the
+requirements, their specification and the change plan. Cases K1 to K7 come from a read of release
+1.2's records against the clock network's signal integrity, and from the runs that followed it. Every row below changed the plan or the design, or gives the
 reason why not. The last column names the test or
 run that covers each row and says where it has not run yet. Bench runs are the runs of the
 top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run records.
@@ -330,3 +331,56 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
      - low
      - The interface specification says the probe must write GEOMETRY again before any commit.
      - none
+   * - K1
+     - The judged crosstalk bound put one factor on every net of a check, clock nets included, so a
+       launch clock and its capture clock slowed down or sped up together and the bound could show
+       no skew from crosstalk. Release 1.2's layouts miss the bound taken apart by 0.48 ns of setup
+       and 0.45 ns of hold.
+     - high
+     - The bound doubles the coupling on late arrivals and grounds it on early ones in one scene,
+       with the shared clock path's pessimism removed, and the route and change stages repair under
+       it. The reading with one factor on every net stays in the report, unjudged.
+     - crosstalk bound on run R10's layouts (fails), runs W1 to W8, run R11
+   * - K2
+     - The split reading was reported and not judged, runs R8 and R10 gave no figure for it, and
+       the README's open list did not name it.
+     - medium
+     - It is the judged bound (K1), and its figures on R10's layouts are recorded.
+     - runs W1 to W8 (R10 read again), run R11
+   * - K3
+     - The SRAM capture skew check read the coupling as extracted only. A capture clock that lags
+       too far takes the unknown read data, and static timing cannot see it.
+     - high
+     - The check also reads each corner under the split, ``clk1`` early against the capture clocks
+       late for the lag and the converse for the lead, less the spread where they part, on all three
+       layouts, with the same limits.
+     - SRAM capture skew on R10's layouts (passes) and on a bad input (fails), run R11
+   * - K4
+     - Glitch noise was not analysed. A glitch on a clock, a gated clock or an asynchronous reset is
+       a functional failure, whatever the slack.
+     - high
+     - A glitch bound on each final layout (charge sharing and Devgan's metric, the smaller),
+       judged on the clock, reset and SRAM control nets at the library's lower slew threshold. No
+       layout holds it, after three kinds of attempt; the misses stand open with their figures.
+     - glitch bound on R10's layouts, runs W4, W5 and G3, run R11 (open)
+   * - K5
+     - The plan's SRAM capture skew section said that the check had not been recorded in a run.
+     - low
+     - The section gives its figures.
+     - runs R10 and R11
+   * - K6
+     - Ruled clock nets that cross a macro row's cut take three of its tracks each, which the channel
+       bound did not count; counted, the north row kept 3.6% of its tracks free after the tree.
+     - medium
+     - The channel bound counts a ruled net by its rule's tracks, and the clock rule goes only on nets
+       that stay in the band: 7.1% free.
+     - runs W5 and W7, channel bound of run R11
+   * - K7
+     - Under the split the rounding change's stage closes setup short of its allowance: its paths in
+       stage 1's update unit carry some 0.6 ns of logic more than revision A's, and the capture clock
+       now runs early against the launch.
+     - medium
+     - A new register takes the clock leaf of its longest path's launch register, and rounds at the
+       allowance grow and size cells only. The change still misses by 0.097 ns at 269 cells; the miss
+       stands open.
+     - runs C1 to C4, run R11 (open)

@@ -1056,6 +1056,197 @@ than 0.3 mV. The largest met5 current in the sign-off current files of run G1b i
 band-side ground strap (0.5 mA per um), against 5.8 to 6.1 mA on 1.6 um straps (3.8 mA per um) in
 run G1a. Sign-off does not judge current density.
 
+Clock network
+~~~~~~~~~~~~~
+
+Each clock has one tree from its port, built by the tree builder after placement with a skew limit
+of 0.15 ns. The integrated clock gates of the stages and of each SRAM pair stand where placement put
+them, at their enable logic, and the tree taps each gate as one of its sinks. Each gate drives a
+tree of its own down to its registers and, for an SRAM gate, to the two clock pins of its SRAM and
+its 32 capture registers, so that every SRAM is clocked from the same gated branch as the registers
+that capture its read data. The builder balances the gated branches against the free registers of
+the same clock. It picks its cells from the library's buffers and inverters and groups sinks into
+clusters of up to 64 pins. A list of cells of drive 8 and up gave a shallower tree at placement
+(13 levels, 829 buffers and 2.82 ns of latency, against 15, 1,040 and 3.2 ns), but the route
+stage's repair did not converge under the crosstalk bound on it (run W6), and clusters of 24 sinks
+within 60 um gave 14 levels and 1,756 buffers (run W1), so the builder keeps its own choice.
+
+The clock trunks, the nets of both trees that drive no register, carry a non-default rule of double
+spacing on every signal layer where all their pins lie in the band between the macro rows. They are
+routed on met2 to met4, off met1, and the builder times them on met2 and met3 wire. The rule keeps
+the default width: on met3 and met4 (0.047 ohm per square) 0.5 mm of trunk adds 78 ohm, small
+against its driver's holding resistance of 500 to 700 ohm, while on met2 (0.125 ohm per square) it
+adds 446 ohm, which the timing includes. Wider trunks were tried only together with trunks kept to
+met3 and met4 (run W1). Nets that reach into the macro rows, the SRAM clock nets among them, keep
+the default rule, because every ruled net that crosses a row's cut takes three of its tracks, and
+with the rule on them the north row kept 3.6% of its tracks free after the tree (run W5). The nets
+at the registers keep the default rule too: with double spacing on them as well, the route stage's
+repair did not close setup under the crosstalk bound in eight rounds (run W4). Trunks kept to met3
+and met4 overflowed one gcell edge at the north row's edge, which holds one met4 track between the
+straps (runs W1 to W3). The router cannot draw shields.
+
+The rule does not lower the trunks' coupling. Double spacing on met2 to met4, whose wires are thick
+against their spacing, still leaves a trunk coupled to the signal wires a track or two away and to
+those that cross it: with the rule the clock nets carry 31.3% of their extracted wire capacitance as
+coupling, against 32.6% without it (runs W8 and R10), and the root nets more than before. The
+crosstalk bound is met by the route stage's repair under it instead, which adds hold buffers where
+a capture clock runs late (3,456 cells named ``hold``, against 954 in release 1.2). The table gives
+the trees by level on revision A at the slow corner, each cell before (release 1.2, run R10) and
+with this network (run W8), from the crosstalk bound's report. Coupling is the share of the nets'
+extracted wire capacitance that couples to other nets, arrivals are the earliest and latest at the
+level's drivers as extracted, so their spread is the skew at that level, and power is the nets'
+own switching power at 1.60 V. The two trees differ in depth, so a level of one is not the same
+stage of the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, level
+     - nets
+     - coupling
+     - arrivals (ns)
+     - power (mW)
+   * - clk 0
+     - 1, 1
+     - 34.0%, 45.9%
+     - 0.00 to 0.00, 0.00 to 0.00
+     - 0.005, 0.003
+   * - clk 1
+     - 1, 1
+     - 11.6%, 77.4%
+     - 0.21 to 0.21, 0.41 to 0.41
+     - 0.020, 0.035
+   * - clk 2
+     - 1, 1
+     - 44.7%, 46.5%
+     - 0.36 to 0.36, 0.69 to 0.69
+     - 0.028, 0.044
+   * - clk 3
+     - 1, 1
+     - 20.6%, 26.7%
+     - 0.59 to 0.59, 0.98 to 0.98
+     - 0.043, 0.036
+   * - clk 4
+     - 2, 3
+     - 18.3%, 19.8%
+     - 0.97 to 0.98, 1.17 to 1.20
+     - 0.073, 0.085
+   * - clk 5
+     - 4, 3
+     - 22.5%, 24.2%
+     - 1.21 to 1.26, 1.38 to 1.39
+     - 0.158, 0.110
+   * - clk 6
+     - 10, 10
+     - 24.6%, 27.6%
+     - 1.52 to 1.77, 1.61 to 1.79
+     - 0.117, 0.092
+   * - clk 7
+     - 12, 14
+     - 29.8%, 18.1%
+     - 1.76 to 2.13, 1.78 to 2.28
+     - 0.340, 0.078
+   * - clk 8
+     - 31, 18
+     - 44.3%, 37.9%
+     - 2.09 to 2.52, 2.02 to 2.58
+     - 0.144, 0.207
+   * - clk 9
+     - 39, 28
+     - 31.5%, 32.4%
+     - 2.32 to 2.79, 2.20 to 3.13
+     - 0.238, 0.275
+   * - clk 10
+     - 45, 44
+     - 36.0%, 31.4%
+     - 2.50 to 3.17, 2.46 to 3.27
+     - 0.740, 0.451
+   * - clk 11
+     - 71, 60
+     - 32.0%, 31.1%
+     - 2.81 to 3.66, 2.67 to 3.43
+     - 1.606, 0.790
+   * - clk 12
+     - 207, 89
+     - 33.7%, 34.2%
+     - 2.94 to 3.96, 2.89 to 3.60
+     - 4.610, 1.651
+   * - clk 13
+     - 362, 261
+     - 32.2%, 29.9%
+     - 3.06 to 3.85, 3.12 to 3.74
+     - 6.814, 3.439
+   * - clk 14
+     - 80, 231
+     - 30.1%, 29.8%
+     - 3.20 to 3.67, 3.26 to 3.82
+     - 1.919, 4.473
+   * - clk 15
+     - 52, 240
+     - 31.6%, 29.0%
+     - 3.34 to 3.37, 3.42 to 3.78
+     - 0.597, 4.413
+   * - clk 16
+     - -, 57
+     - -, 32.7%
+     - -, 3.56 to 3.63
+     - -, 1.268
+   * - ring_clk 0
+     - 1, 1
+     - 30.1%, 60.2%
+     - 0.00 to 0.00, 0.00 to 0.00
+     - 0.004, 0.002
+   * - ring_clk 1
+     - 1, 1
+     - 53.5%, 81.5%
+     - 0.49 to 0.49, 0.51 to 0.51
+     - 0.006, 0.008
+   * - ring_clk 2
+     - 1, 1
+     - 26.3%, 36.3%
+     - 0.85 to 0.85, 0.88 to 0.88
+     - 0.009, 0.011
+   * - ring_clk 3
+     - 1, 1
+     - 25.0%, 24.3%
+     - 1.44 to 1.44, 1.17 to 1.17
+     - 0.015, 0.010
+   * - ring_clk 4
+     - 6, 4
+     - 58.9%, 42.7%
+     - 1.76 to 1.83, 1.31 to 1.34
+     - 0.021, 0.011
+   * - ring_clk 5
+     - 7, 7
+     - 50.8%, 57.0%
+     - 1.95 to 2.08, 1.49 to 1.54
+     - 0.043, 0.038
+   * - ring_clk 6
+     - 12, 7
+     - 49.6%, 23.4%
+     - 2.12 to 2.31, 1.66 to 1.69
+     - 0.112, 0.023
+   * - ring_clk 7
+     - 43, 19
+     - 32.8%, 41.3%
+     - 2.27 to 2.47, 1.96 to 1.99
+     - 0.153, 0.090
+   * - ring_clk 8
+     - -, 38
+     - -, 31.5%
+     - -, 2.09 to 2.14
+     - -, 0.150
+   * - clk, all levels
+     - 919, 1062
+     - -
+     - -
+     - 17.45, 17.45
+   * - ring_clk, all levels
+     - 72, 79
+     - -
+     - -
+     - 0.36, 0.34
+
 Channel bound
 ~~~~~~~~~~~~~
 
@@ -1084,21 +1275,22 @@ port register, belonged to no group, so the exclusive fence kept them below its 
 each ring bit crossed that edge three times on its way from the pin at the top of the channel to
 the buffer, back up to the register and down to the band. These buffers now join their register's
 fence before every legalization. On revision A (run Y2) the global route ends with no gcell edge
-over capacity and without the last-resort path, and the cuts keep these shares of their tracks
-free.
+over capacity and without the last-resort path. After the clock tree a net of a non-default rule
+counts the tracks that its rule takes, three for the clock rule's double spacing. The cuts keep
+these shares of their tracks free (run W8).
 
 .. list-table::
    :header-rows: 1
 
    * - cut
      - placed
-     - after the clock tree
+     - after the clock tree, rules counted
    * - north row
-     - 598 nets of 693 tracks, 13.7% free
-     - 622 of 693, 10.2% free
+     - 638 nets of 693 tracks, 7.9% free
+     - 644 of 693, 7.1% free
    * - south row
-     - 473 of 703, 32.7% free
-     - 498 of 703, 29.2% free
+     - 467 of 703, 33.6% free
+     - 499 of 703, 29.0% free
 
 The route stage and both change stages are also judged by the router's log. The whole global
 route must end without overflow, and no incremental session may stop on congestion, end over
@@ -1128,9 +1320,15 @@ the slow, typical and fast corners. The latest capture clock may lag ``clk1`` by
 half of the 1 ns, which keeps the rest for the register's hold time, the 50 ps hold uncertainty
 and the derates. The earliest may lead ``clk1`` by at most 1.0 ns of the 2 ns, which keeps the
 rest for the setup time and the 0.3 ns setup uncertainty. Each capture group shares its SRAM's
-gated clock. The check has not yet been recorded in a run. The SRAM has a typical-corner timing
-view only, so every figure that rests on its delays is an estimate, and the constraints give its
-cells twice the derate of the standard cells.
+gated clock. On the final extraction the check also reads each corner under the crosstalk bound
+(next section): the lag takes ``clk1`` early against each capture clock late, the lead the
+converse, and each pair loses the late less the early arrival where its two clocks part, as the
+timer's credit for the shared clock path does. The same limits hold. The check runs on revision A and on
+both changes' layouts. On release 1.2's revision A it read a lag of 0.191 ns as extracted and 0.293 ns
+under the bound (run R10), and with one capture clock net's coupling multiplied by 8 it failed
+under the bound (0.846 ns) while the extraction as it is still passed (0.430 ns). The SRAM has a
+typical-corner timing view only, so every figure that rests on its delays is an estimate, and the
+constraints give its cells twice the derate of the standard cells.
 
 SRAM input slew
 ~~~~~~~~~~~~~~~
@@ -1152,24 +1350,40 @@ Crosstalk bound
 
 Neither the flow nor sign-off analyses crosstalk. A flow script bounds its effect on delay on each
 final layout. It times both modes at the slow and fast corners with the extracted coupling
-capacitance grounded and scaled by 2 for setup, as if every neighbour switched against the net,
-and by 0 for hold, using the static timer's own scaling when it reads the parasitics. A miss under
-the bound fails the script unless it is listed as open. The bound covers delay only. Glitch noise,
-timing windows and couplings below the extractor's threshold are not checked.
+capacitance grounded and scaled by 2 on late arrivals, as if every neighbour switched against the
+net, and by 0 on early ones, in one scene, using the static timer's own scaling when it reads the
+parasitics. A setup check then takes its launch clock and data late and its capture clock early,
+and a hold check the converse, and the timer removes the pessimism of the clock path that launch
+and capture share. A miss under the bound fails the script unless it is listed as open. The report
+also gives the reading with one factor on every net of a check (2 for setup, 0 for hold), which
+moves launch and capture clocks together and so shows no skew from crosstalk. It is not judged.
+Release 1.2's layouts held that reading (+0.048, +0.010 and +0.003 ns of setup) and missed the
+bound by 0.48 ns of setup and 0.45 ns of hold, on register pairs whose clocks part near the root
+of a 16-level tree and on port paths (run R10). A port's budget counts from a reference register's
+clock, which the timer does not see as shared with the capture register's, so a port path gets no
+credit. Timing windows and couplings below the extractor's threshold are not checked, and glitch
+noise has a check of its own.
 
-The route stage repairs under the same bound at the slow corner. Its timing follows sign-off's:
+The route stage repairs under the same bound at both corners, with 0.1 ns of setup kept in hand
+(with 0.05 ns revision A missed the bound by 0.03 ns on one port path, run W7). Revision A then
+holds it with +0.013 ns of setup and +0.024 ns of hold (run W8), and the two changes miss setup by
+0.097 and 0.121 ns (run C4), which stand open. Its timing follows sign-off's:
 the func mode stays under its case analysis (only the shift mode frees ``scan_en`` and
 ``test_mode`` for repair), and the constraints are read again after each extraction, so that the
 port budgets count from the register at the mean clock arrival of the extracted tree. Without
 either, the stage read up to 0.36 ns more slack than the bound on the same files and stopped
 repairing too early (run Y6). The change stage times the same way once its nets are routed: it
-repairs setup with the slow corner's coupling doubled and hold with the fast corner's grounded,
-and judges slews and loads on the coupling as extracted, as sign-off does (runs Z1 to Z5). Up to
-ten drivers of revision A on failing paths a round, and the drivers of the change's nets over a
-slew limit, grow in place to the next size that their row has room for, keeping their origin, so
-that no cell moves; spare cells serve only within 20 um of a new gate's place. Repair starts no
-round at 265 added cells or more, inside the changes' allowance of 300. A spacing rule on the
-changes' long nets was tried and left out (runs Z2, Z3).
+repairs under the bound, and judges slews and loads on the coupling as extracted, as sign-off does
+(runs Z1 to Z5). Up to ten drivers of revision A on failing paths a round, and the drivers of the
+change's nets over a slew limit, grow in place to the next size that their row has room for,
+keeping their origin, so that no cell moves; spare cells serve only within 20 um of a new gate's
+place. Repair adds no cell once 265 are added, inside the changes' allowance of 300: a round from
+there on only grows cells in place and sizes the change's own cells. A spacing rule on the
+changes' long nets was tried and left out (runs Z2, Z3). A new register takes the clock leaf of the
+register that reaches it through the most cells, the likely launch of its longest path, so that
+their clocks part at a leaf. The rounding change's new register took the leaf of its nearest
+register before, parted from its launch register near the stage's clock gate, and missed the
+bound by 0.13 ns at the allowance (runs C1 to C3).
 
 A new gate taps the copy of an existing signal nearest to the pin that it serves, behind buffers of
 either family and pairs of inverters, and is placed by that copy rather than by the signal's driver.
@@ -1181,6 +1395,46 @@ so that the change adds few nets to the channel bound's cuts. Slew-driven growth
 slew limit is broken. Revision B then holds the bound with about 240 cells added, and its north
 row keeps 5.3% of its tracks free (runs V1 to V5).
 
+
+Glitch bound
+~~~~~~~~~~~~
+
+A flow script bounds the peak noise that its extracted couplings can put on every net while the
+net's driver holds it at a rail, on each final layout at the slow, typical and fast corners. Every
+neighbour is taken to switch at once and in the same direction. Each net's figure is the smaller of
+two upper bounds: charge sharing, VDD times the coupling capacitance over the net's total
+capacitance, and Devgan's metric ("Efficient coupled noise estimation for on-chip interconnects",
+ICCAD 1997), the sum over the coupling capacitors of the holding resistance and the wire
+resistance up to the capacitor, times its capacitance and VDD, over the aggressor's transition time.
+The holding resistance of a cell is the steepest slope of its output transition against load
+between the two largest loads of its Liberty tables, over ln 4 for the 20% to 80% thresholds. A tie
+cell, which has no tables, holds its output through one poly resistor in the kit's cell netlist,
+taken at the high resistor corner with a poly contact at each end (433 ohm for ``conb_1``). The
+aggressor's transition time is its fastest slew at its driver from the timer, with no coupling on
+any load.
+
+A receiving input has not begun to switch below its library's lower slew threshold, 20% of the
+corner's supply for the cells (0.32, 0.36 and 0.39 V at the slow, typical and fast corners) and 10%
+for the SRAM (0.16 to 0.195 V). The check judges the clock nets of both clocks from the ports
+through the gates to every register and SRAM clock pin, the nets to every asynchronous set and reset
+pin back to their synchronizers and ports, and the SRAMs' ``csb0``, ``web0`` and ``csb1`` nets. It
+reports the data nets, unjudged. It leaves out timing windows, noise that passes through gates, the
+receivers' immunity to narrow glitches, couplings below the extractor's threshold, inductance and
+supply noise, and the SRAMs' inside. A class that misses at a corner fails the check unless it is
+listed as open.
+
+No layout holds the bound. On release 1.2's layouts every judged class misses at every corner (66
+clock nets over at the slow corner, worst 0.966 V against 0.160 V on a net to an SRAM clock pin;
+17 reset nets, worst 0.803 V; one SRAM control, 0.226 V; run R10). Three kinds of attempt left it
+missing: double spacing on the clock trunks (run W5, 57 clock nets over), on every clock net (run
+W4, 59), and stronger clock cells with triple spacing on the trunks and drive 4 or more on every
+driver of a reset or SRAM control net (run G3, 39 clock nets, worst 0.543 V; 23 reset nets; one
+SRAM control). The nets that miss are the clock trunks and SRAM clock nets, long wires with few
+pins, whose charge-sharing figure stays at 40% to 60% of the supply with double spacing, and long
+buffered reset nets. The large-signal holding resistance of the library's strongest buffers (500 to
+700 ohm) and aggressor slews of some 30 ps keep Devgan's figure above the threshold too. Only
+shields would bring them under it, and the router cannot draw shields. The misses stand as open items with
+their figures in the pending list.
 
 Spare cells
 ~~~~~~~~~~~

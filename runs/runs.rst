@@ -379,3 +379,56 @@ were not read again: their logs were not kept.
      - 0
      - 741,992 (A, sign-off)
      - :doc:`r10-release`
+   * - W1 to W3
+     - trials of 9c14d71's clock rule, not committed
+     - global route of revision A
+     - not reached
+     - not reached
+     - not reached
+     - 5 gcell edges (W1), 1 (W2, W3)
+     - not reached
+     - not read
+     - :doc:`w1-w8-clock-network`
+   * - W4 to W8
+     - trials of 9c14d71's clock network; W8 is its flow
+     - final layout of revision A
+     - under the split bound -0.038 (W4), +0.039 (W5), -0.035 (W6), -0.030 (W7), +0.013 (W8)
+     - W8: 0, also under the bound
+     - W8: +0.157 as extracted, +0.024 under the bound (fast)
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`w1-w8-clock-network`
+   * - G1 to G3
+     - trials of the glitch bound's attempts, not committed
+     - global route (G1, G2), final layout (G3)
+     - G3: -0.294 under the split bound
+     - not read
+     - G3: +0.055 under the bound (fast)
+     - 1 gcell edge (G1, G2), 0 (G3)
+     - 0 router violations (G3)
+     - not read
+     - :doc:`w1-w8-clock-network`
+   * - C1 to C4
+     - trials of the change stage; C4 is 9c14d71's
+     - the rounding change's final layout (C4 also revision B)
+     - under the split bound -0.130 (C1), -0.134 (C2), -0.007 (C3), -0.097 (C4; revision B -0.121)
+     - C4: -0.258 (revision B -0.791)
+     - C4: +0.024 under the bound (fast)
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`w1-w8-clock-network`
+   * - R11
+     - d35dc75 (clean clone); revision B's sign-off again with f81225d
+     - make signoff: SIGNOFF PASS on revision A and the rounding change, revision B failed the frozen check, then
+       passed (30) with f81225d; every
+       own check passed with two crosstalk rows and 27 glitch rows open
+     - +0.498 (A), +0.358 (rounding), +0.358 (B); under the split bound +0.013 (A), -0.097
+       (rounding), -0.121 (B), open
+     - 0 as extracted; under the bound 0 (A), -0.258 (rounding), -0.791 (B)
+     - +0.157 (A), +0.152 (rounding and B); +0.024 under the bound
+     - 0 (whole global route)
+     - 0
+     - 762,249 (A, sign-off)
+     - :doc:`r11-signoff`
