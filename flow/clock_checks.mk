@@ -11,3 +11,18 @@ eco1-clock-rule:
 
 revb-clock-rule:
 	$(MAKE) clock-rule FINAL_DIR=$(REVB_DIR)/final
+
+# the clock nets' coupling by layer and by tree level at the slow corner, from an extraction of the final
+# DEF in which every RC segment lies on one layer; a report that judges nothing
+.PHONY: clock-coupling eco1-clock-coupling revb-clock-coupling
+clock-coupling: private PNR_THREADS = 4
+clock-coupling: scripts/clock_coupling.tcl scripts/clock_chain.tcl
+	$(PNR_ENV) CLOCK_COUPLING_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_COUPLING_REPORT=$(FINAL_DIR)/clock_coupling.rpt \
+	  CLOCK_COUPLING_REFERENCE=$(FINAL_DIR)/coupling_bound.rpt \
+	  $(EXTRACT_RUN) -log $(FINAL_DIR)/clock_coupling.log scripts/clock_coupling.tcl
+
+eco1-clock-coupling:
+	$(MAKE) clock-coupling FINAL_DIR=$(ECO1_DIR)/final VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+revb-clock-coupling:
+	$(MAKE) clock-coupling FINAL_DIR=$(REVB_DIR)/final VIEWS_DIR=$(ECO_VIEWS_DIR)
