@@ -26,3 +26,20 @@ eco1-clock-coupling:
 
 revb-clock-coupling:
 	$(MAKE) clock-coupling FINAL_DIR=$(REVB_DIR)/final VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+# hold repair's cells by the class of path that they serve, and the other cells that the flow added, by
+# name; a report that judges nothing. The changes' variants count what each change added to the layout
+# that it started from.
+HOLD_CELLS_ARGS ?=
+.PHONY: hold-cells eco1-hold-cells revb-hold-cells
+hold-cells: scripts/hold_cells.py
+	python3 scripts/hold_cells.py --netlist $(FINAL_DIR)/$(TOP).v --liberty $(CELL_LIBERTY_SLOW) \
+	  --macro-liberty $(VIEWS_DIR)/$(SRAM).lib $(HOLD_CELLS_ARGS) --report $(FINAL_DIR)/hold_cells.rpt
+
+eco1-hold-cells:
+	$(MAKE) hold-cells FINAL_DIR=$(ECO1_DIR)/final VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	  HOLD_CELLS_ARGS="--base $(ECO1_START)/$(TOP).v --tag eco1"
+
+revb-hold-cells:
+	$(MAKE) hold-cells FINAL_DIR=$(REVB_DIR)/final VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	  HOLD_CELLS_ARGS="--base $(REVB_START)/$(TOP).v --tag eco1 --tag revb"
