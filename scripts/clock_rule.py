@@ -248,7 +248,7 @@ def main():
                 continue
             step = pitch[(layer, axis)]
             gap_limit = step - default_width[layer]
-            spacing = rule[layer]["spacing"] if layer in rule else None
+            spacing = rule[layer].get("spacing") if layer in rule else None
             reach = 2 * step + width
             centres = keys.get((layer, axis), [])
             first = bisect.bisect_left(centres, centre - reach)
