@@ -15,11 +15,13 @@ foreach mode {func shift} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-# clock trunks that stay in the band between the macro rows at double spacing; the nets at the
-# registers and those into the macro rows, the SRAM clock nets among them, keep the default rule,
-# since ruled nets into the channels left the north row's cut 3.6% of its tracks free (run W5). The
-# trunks stay off met1 and are timed on met2 and met3 wire.
-create_ndr -name clock_trunk -spacing *2
+# clock trunks keep the adjacent track free on each side on every layer that they use: met1 (0.34 um
+# tracks, 0.20 um between default wires), met2 (0.46, 0.32), and met3 and met4 on the floorplan's 0.615
+# um tracks (0.315), which at the LEF's pitches of 0.68 and 0.92 um would leave 0.38 and 0.62. Twice the
+# least spacing freed nothing on met2 (run R11). Wider met3 and met4 lower the long trunks' resistance
+# and take no more tracks.
+create_ndr -name clock_trunk -spacing {met1 0.21 met2 0.33 met3 0.39 met4 0.63} \
+  -width {met1 0.14 met2 0.14 met3 0.42 met4 0.42}
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_wire_rc -clock -layers {met3 met2}
 
@@ -29,20 +31,65 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 clock_tree_synthesis -max_skew $clock_max_skew -apply_ndr none
 report_cts
 
+# each SRAM clock pin's driver stands at the pin, so that the long wire to it is a ruled trunk and the
+# net into the macro is a stub; the tree left them up to 250 um from the pin along the band or the
+# channel, on the default rule (run R11)
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set band_low [$core yMin]
-set band_high [$core yMax]
+set dbu [$block getDbUnitsPerMicron]
+set sram_feeds {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
-      set band_high [expr {min($band_high, [$box yMin])}]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    set width [[$driver getMaster] getWidth]
+    set height [[$driver getMaster] getHeight]
+    if {$y <= [$box yMin] + $dbu} {
+      set y [expr {[$box yMin] - round($macro_halo_y * $dbu) - $height}]
+      set x [expr {$x - $width / 2}]
+    } elseif {$y >= [$box yMax] - $dbu} {
+      set y [expr {[$box yMax] + round($macro_halo_y * $dbu)}]
+      set x [expr {$x - $width / 2}]
+    } elseif {$x <= [$box xMin] + $dbu} {
+      set x [expr {[$box xMin] - round($macro_halo_x * $dbu) - $width}]
+      set y [expr {$y - $height / 2}]
     } else {
-      set band_low [expr {max($band_low, [$box yMax])}]
+      set x [expr {[$box xMax] + round($macro_halo_x * $dbu)}]
+      set y [expr {$y - $height / 2}]
+    }
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend sram_feeds [[$input getNet] getName]
+      }
     }
   }
 }
+puts "cts: [llength $sram_feeds] SRAM clock drivers moved to their pins"
+detailed_placement
+
+set core [$block getCoreArea]
+set band_high [$core yMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+    set band_high [expr {min($band_high, [$box yMin])}]
+  }
+}
+
+# the rule goes to every clock net that drives no register or macro, but for those into the north row,
+# whose cut keeps too few tracks free for them: with the rule on every trunk it kept 3.6% after the tree,
+# and 5.3% with the rule on the north row's trunks of 500 um and more (runs W5, X4 and X5)
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -51,7 +98,8 @@ foreach net [$block getNets] {
   set default_rule 0
   foreach iterm [$net getITerms] {
     set y [lindex [[$iterm getInst] getLocation] 1]
-    if {([$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]) || $y < $band_low || $y >= $band_high} {
+    if {([$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential])
+        || ($y >= $band_high && [$net getName] ni $sram_feeds)} {
       set default_rule 1
       break
     }
@@ -61,7 +109,7 @@ foreach net [$block getNets] {
     incr trunks
   }
 }
-puts "cts: $trunks clock trunks at double spacing"
+puts "cts: $trunks clock trunks under the clock rule"
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
