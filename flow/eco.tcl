@@ -715,7 +715,16 @@ foreach name $removals {
   odb::dbInst_destroy $inst
 }
 
-# sweep the gates that nothing reads any more, with the antenna diodes on their nets
+# sweep the gates that nothing reads any more, with the antenna diodes on their nets; only cells that
+# synthesis named, or the change's own, are swept. Cells that the layout added to revision A (repair,
+# hold and clock cells) stay where they are with their inputs on their nets, so that the frozen
+# design's exceptions never name a generated cell (load_slew8928 of run R11 drove only gates that
+# revision B removes).
+proc synthesized {inst} {
+  set leaf [lindex [split [$inst getName] /] end]
+  return [expr {[regexp {^([a-z0-9]+_)?_[0-9]+_$} $leaf] || [string match {*$_*} $leaf]
+    || [string match "$::env(ECO_TAG)_*" $leaf]}]
+}
 proc loads {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -741,7 +750,7 @@ while {[llength $left]} {
   }
   if {$driver ne {}} {
     set master [$driver getMaster]
-    if {[$driver isDoNotTouch] || [$master isBlock] || [$driver findITerm CLK] ne "NULL"} {
+    if {[$driver isDoNotTouch] || [$master isBlock] || [$driver findITerm CLK] ne "NULL" || ![synthesized $driver]} {
       continue
     }
     set dead 1
@@ -1320,6 +1329,10 @@ set split_buffer sky130_fd_sc_hd__buf_4
 
 set isolation_buffer sky130_fd_sc_hd__buf_2
 set setup_margin 0.0
+# the rounds read hold under the bound, coupling included, and repair only what misses it: with 0.1 ns
+# in hand a round on revision B put 83 hold buffers on revision A's endpoints at +0.014 ns and left
+# them there (run W17)
+set hold_margin 0.0
 # the change may add or move at most 300 cells: repair starts no round at or over this count, since a
 # round of repair has added up to 35 cells (run Z5: 24 on revision B, from 256 to 280)
 set cell_allowance 265
