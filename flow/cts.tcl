@@ -31,12 +31,12 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 clock_tree_synthesis -max_skew $clock_max_skew -apply_ndr none
 report_cts
 
-# each SRAM clock pin's driver stands at the pin, so that the long wire to it is a ruled trunk and the
-# net into the macro is a stub; the tree left them up to 250 um from the pin along the band or the
-# channel, on the default rule (run R11)
+# each SRAM clock pin's driver stands at the pin, so that the long wire to it is a trunk and the net
+# into the macro is a stub; the tree left them up to 250 um from the pin along the band or the channel
+# (run R11)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set sram_feeds {}
+set moved 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -68,14 +68,10 @@ foreach inst [$block getInsts] {
     }
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend sram_feeds [[$input getNet] getName]
-      }
-    }
+    incr moved
   }
 }
-puts "cts: [llength $sram_feeds] SRAM clock drivers moved to their pins"
+puts "cts: $moved SRAM clock drivers moved to their pins"
 detailed_placement
 
 set core [$block getCoreArea]
@@ -88,8 +84,8 @@ foreach inst [$block getInsts] {
 }
 
 # the rule goes to every clock net that drives no register or macro, but for those into the north row,
-# whose cut keeps too few tracks free for them: with the rule on every trunk it kept 3.6% after the tree,
-# and 5.3% with the rule on the north row's trunks of 500 um and more (runs W5, X4 and X5)
+# whose cut keeps too few tracks free for them: with the rule on every trunk it kept 3.6% after the tree
+# (run X4), and with it on the north row's SRAM clock feeds revision B's layout kept 4.8% (run W19)
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -98,8 +94,7 @@ foreach net [$block getNets] {
   set default_rule 0
   foreach iterm [$net getITerms] {
     set y [lindex [[$iterm getInst] getLocation] 1]
-    if {([$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential])
-        || ($y >= $band_high && [$net getName] ni $sram_feeds)} {
+    if {([$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]) || $y >= $band_high} {
       set default_rule 1
       break
     }
