@@ -1436,6 +1436,115 @@ buffered reset nets. The large-signal holding resistance of the library's strong
 shields would bring them under it, and the router cannot draw shields. The misses stand as open items with
 their figures in the pending list.
 
+Glitch simulation
+~~~~~~~~~~~~~~~~~
+
+A second flow script simulates, at transistor level, every clock, reset and SRAM control net that the
+glitch bound puts over its threshold, on each final layout at the slow, typical and fast corners. The
+bound stays as it is, an upper limit that selects the nets. Each net runs in ngspice with the kit's
+device models at the corner's process, supply and temperature, its extracted resistors and ground
+capacitors, every coupling capacitor, and its driver and receiving cells as the kit's cell netlists.
+The driver's inputs hold the net low against rising neighbours and high against falling ones, and
+both are run. An input port is driven by the driving cell of the constraints. Each neighbour is an
+ideal ramp at its side of the coupling capacitors, lasting its fastest slew from the bound's timer
+data divided by 0.6, since the slew spans 20% to 80% of the swing. All ramps end together, where
+each one's own peak falls. Before them, a net with register clock pins or clock gates goes to the
+other rail and back, so that each register stores a value on a real clock edge (0 and 1 in turn) and
+each clock gate takes its enable, and the registers' data then turns to the opposite value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - receiver
+     - passes when
+   * - register clock, set or reset pin
+     - its output stays on its side of half the supply and ends within 10% of the stored value; on a
+       reset net the register stores the value opposite to the one that the pin forces
+   * - buffer, inverter, gate, clock gate with its enable on
+     - the deviation of its output, loaded by the output net's extracted and pin capacitance, stays
+       below the noise margin of every cell on that net
+   * - SRAM ``clk0``, ``clk1``, ``csb0``, ``web0``, ``csb1``
+     - the peak at the pin, a Liberty capacitance, stays below the bound's 10% of the supply
+   * - antenna diode
+     - not judged; it loads the net by its Liberty capacitance
+
+The noise margin of a cell's input is the input voltage, from the held rail, at which the output of
+the cell's first stage (a node that the pin's transistors drive and that both an n and a p channel
+reach) reaches a gain of one on an ngspice DC sweep at the corner, with the other inputs at values
+that let the pin through. For a buffer that is its input inverter, which reaches a gain of one before
+the buffer as a whole does. Registers and clock gates are swept by a 100 ns ramp after an edge that
+sets their state. A set or reset pin at its active level moves no first stage while it forces the
+state, so its margin is the full supply. The SRAM's input stages are not cut out of its netlist, so
+its pins keep the bound's limit. The kit's netlist gives the antenna diode's area in units that the
+models' scale turns into a large leak, so the diode is its capacitance.
+
+The bound must cover the simulation. A simulated peak at any node of the net above the bound's figure
+fails the check, as do a deck that does not converge and a net that the script cannot build. It does
+not model timing windows or alignments other than ramps that end together, the neighbours' wire
+resistance and drivers, couplings below the extractor's threshold, supply, substrate and inductive
+noise, noise that the driver passes on from its inputs, and the SRAMs' input circuits. A class that
+misses at a corner fails the check unless it is listed as open.
+
+Every net that the bound flags on the layouts of run R11 passes in simulation at every corner, and
+the bound stays above the simulated peak on each of them (the simulated peak reaches at most 66% of
+the bound's figure). No register output moves by more than 2 mV, and no buffer, inverter or clock gate
+passes on more than 15 mV. The tightest receivers are SRAM clock pins held high, which keep the bound's 10%
+limit because the macro is not simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout, corner
+     - nets simulated (clock, reset, SRAM)
+     - largest peak, clock nets
+     - largest peak, reset nets
+     - least margin, SRAM clock pin
+   * - revision A, slow
+     - 71, 21, 2
+     - 0.420 V (bound 1.102 V)
+     - 0.322 V
+     - 0.055 V
+   * - revision A, typical
+     - 85, 28, 2
+     - 0.605 V (bound 1.249 V)
+     - 0.425 V
+     - 0.017 V
+   * - revision A, fast
+     - 91, 28, 2
+     - 0.692 V (bound 1.315 V)
+     - 0.525 V
+     - 0.003 V
+   * - rounding change, slow
+     - 72, 21, 2
+     - 0.420 V
+     - 0.322 V
+     - 0.055 V
+   * - rounding change, typical and fast
+     - as revision A
+     - as revision A
+     - as revision A
+     - as revision A
+   * - revision B, slow
+     - 71, 22, 2
+     - 0.429 V (bound 1.108 V)
+     - 0.321 V
+     - 0.052 V
+   * - revision B, typical
+     - 87, 28, 2
+     - 0.617 V (bound 1.255 V)
+     - 0.425 V
+     - 0.015 V
+   * - revision B, fast
+     - 93, 29, 2
+     - 0.705 V (bound 1.321 V)
+     - 0.524 V
+     - 0.003 V
+
+A check of one layout runs for about 15 to 17 minutes on five ngspice processes of one thread each.
+A copy of revision A's slow extraction with the coupling of ``clknet_leaf_1_g_stage1_u_stage1__0717_``
+scaled by 20 puts that net at 1.480 V in the bound, and in simulation its 16 registers lose their
+value when the net is held low (a 1.159 V peak), so the check fails.
+
 Spare cells
 ~~~~~~~~~~~
 
