@@ -19,6 +19,7 @@ include scripts/ci.mk
 include eco/eco.mk
 include flow/eco.mk
 include flow/clock_checks.mk
+include flow/glitch_sim.mk
 
 # every testbench under tests/units has its rule unit-NAME
 UNIT_RULES = $(patsubst tests/units/osrad_%_tb.sv,unit-%,$(wildcard tests/units/osrad_*_tb.sv))
@@ -38,7 +39,7 @@ OWN_CHECKS = check-floorplan channels route-log sram-skew sram-slew coupling-bou
   eco1-glitch-bound eco1-scan-shift eco1-equiv-routed revb-route-log revb-channels revb-sram-skew revb-sram-slew \
   revb-coupling-bound revb-glitch-bound revb-scan-shift revb-equiv-routed clock-rule eco1-clock-rule \
   revb-clock-rule clock-coupling eco1-clock-coupling revb-clock-coupling hold-cells eco1-hold-cells revb-hold-cells \
-  handoff
+  glitch-sim eco1-glitch-sim revb-glitch-sim handoff
 
 signoff: gds eco1 revb eco1-cases revb-cases
 	status=0; \
