@@ -431,6 +431,9 @@ class Margins:
         if cell.kind == 'diode':
             self.values[key] = (None, 'diode')
             return key
+        if cell.kind == 'register' and pin not in cell.clock_pins and pin not in cell.async_pins:
+            self.values[key] = (None, 'register data pin')
+            return key
         subcircuit = self.netlist.get(cell_name)
         if subcircuit is None:
             raise CheckError('no netlist for %s' % cell_name)
@@ -695,7 +698,12 @@ def build_victim(victim, net, rail, corner, context, raw_name):
                 receiver['check'] = 'set or reset pin %s, stored %d' % ('active' if held == active else 'inactive',
                                                                       stored)
             else:
-                raise CheckError('%s: register data pin %s as a receiver is not simulated' % (net.name, pin))
+                # an edge-triggered register samples its data pins only at its clock edge, where noise
+                # is a delay that the crosstalk bound covers: the pin loads the net and is not judged
+                lines.append('c%s %s 0 %.5ff' % (tag, spice[node], cell.capacitance[pin] * 1e3))
+                receiver['judge'] = 'none'
+                receivers.append(receiver)
+                continue
             output, inverted = cell.observe
             receiver['observe'] = '%s_%s' % (tag, output.lower())
             receiver['expect'] = receiver['stored'] ^ inverted
@@ -1330,6 +1338,9 @@ SRAM clock and control pin: the macro's input stages are not cut out of its netl
   Liberty capacitance, and the peak at the pin must stay below the screen's 10% of VDD.
 antenna diode: its Liberty capacitance loads the net, and it is not judged. The kit's netlist gives the
   diode's area in units that the device models' scale turns into a large leak.
+register data pin: its Liberty capacitance loads the net, and it is not judged, here or as a next stage.
+  An edge-triggered register samples it only at its clock edge, where noise is a delay that the
+  crosstalk bound covers.
 A net passes at a rail when every judged receiver has a positive margin. The screen must bound the
 simulation: a simulated peak above the screen's figure for the net fails the check."""
 
