@@ -1065,187 +1065,228 @@ them, at their enable logic, and the tree taps each gate as one of its sinks. Ea
 tree of its own down to its registers and, for an SRAM gate, to the two clock pins of its SRAM and
 its 32 capture registers, so that every SRAM is clocked from the same gated branch as the registers
 that capture its read data. The builder balances the gated branches against the free registers of
-the same clock. It picks its cells from the library's buffers and inverters and groups sinks into
-clusters of up to 64 pins. A list of cells of drive 8 and up gave a shallower tree at placement
-(13 levels, 829 buffers and 2.82 ns of latency, against 15, 1,040 and 3.2 ns), but the route
-stage's repair did not converge under the crosstalk bound on it (run W6), and clusters of 24 sinks
-within 60 um gave 14 levels and 1,756 buffers (run W1), so the builder keeps its own choice.
+the same clock, picks its cells from the library's buffers and inverters, and groups sinks into
+clusters of up to 64 pins.
 
-The clock trunks, the nets of both trees that drive no register, carry a non-default rule of double
-spacing on every signal layer where all their pins lie in the band between the macro rows. They are
-routed on met2 to met4, off met1, and the builder times them on met2 and met3 wire. The rule keeps
-the default width: on met3 and met4 (0.047 ohm per square) 0.5 mm of trunk adds 78 ohm, small
-against its driver's holding resistance of 500 to 700 ohm, while on met2 (0.125 ohm per square) it
-adds 446 ohm, which the timing includes. Wider trunks were tried only together with trunks kept to
-met3 and met4 (run W1). Nets that reach into the macro rows, the SRAM clock nets among them, keep
-the default rule, because every ruled net that crosses a row's cut takes three of its tracks, and
-with the rule on them the north row kept 3.6% of its tracks free after the tree (run W5). The nets
-at the registers keep the default rule too: with double spacing on them as well, the route stage's
-repair did not close setup under the crosstalk bound in eight rounds (run W4). Trunks kept to met3
-and met4 overflowed one gcell edge at the north row's edge, which holds one met4 track between the
-straps (runs W1 to W3). The router cannot draw shields.
+The tree of ``clk`` has 16 levels of cells (paths of 13 to 16) and 3.44 to 3.49 ns of insertion
+delay at placement, that of ``ring_clk`` 8 levels and 1.95 ns. Three things set the depth. The
+clock pin stands in the south row's centre channel, and the first four levels are long wires that
+cross the band to the branch points (471, 686 and 402 um at levels 1 to 3, 1.10 ns at level 4 at the
+slow corner). The stage clock gates stand at their enable logic near the middle of each stage, which
+the tree reaches at about 1.8 ns. Below each gate its own tree of up to six levels spreads over the
+unit's registers. Register pairs inside one unit therefore
+part below the gate (level 12 of 16 for stage 1's structure unit), and pairs across units part
+above the gates, near level 3. Two trees that part nearer the leaves were tried and judged at
+global route and at the route stage's first extraction:
 
-The rule does not lower the trunks' coupling. Double spacing on met2 to met4, whose wires are thick
-against their spacing, still leaves a trunk coupled to the signal wires a track or two away and to
-those that cross it: with the rule the clock nets carry 31.3% of their extracted wire capacitance as
-coupling, against 32.6% without it (runs W8 and R10), and the root nets more than before. The
-crosstalk bound is met by the route stage's repair under it instead, which adds hold buffers where
-a capture clock runs late (3,456 cells named ``hold``, against 954 in release 1.2). The table gives
-the trees by level on revision A at the slow corner, each cell before (release 1.2, run R10) and
-with this network (run W8), from the crosstalk bound's report. Coupling is the share of the nets'
-extracted wire capacitance that couples to other nets, arrivals are the earliest and latest at the
-level's drivers as extracted, so their spread is the skew at that level, and power is the nets'
-own switching power at 1.60 V. The two trees differ in depth, so a level of one is not the same
-stage of the other.
+.. list-table::
+   :header-rows: 1
+
+   * - tree (run)
+     - levels, insertion, skew, slew
+     - global route: overflow, setup, hold
+     - first extraction, under the bound: setup, hold
+   * - the builder's own (W20)
+     - 16, 3.44 to 3.49 ns, 46 ps, 161 ps
+     - 0, +0.27 ns, +0.09 ns
+     - -0.319 ns, -0.800 ns; one round to +0.017 ns, +0.019 ns
+   * - clusters of 40 sinks under drive-16 buffers (X2)
+     - 16, 3.67 to 3.80 ns, 125 ps, 228 ps
+     - 2 gcell edges over, 0.00 ns, +0.09 ns
+     - not routed (the route stage stops on overflow)
+   * - copies of the clock gates near their registers (X3)
+     - 17, 3.69 to 3.77 ns, 76 ps, 162 ps
+     - 0, +0.13 ns, +0.06 ns
+     - -1.387 ns, -0.662 ns; -0.852 ns, -0.037 ns after one round
+
+Larger clusters left the leaves' slews and the skew worse and the depth unchanged, because the
+depth lies in the wires from the port and the gates' trees, not in the leaves. The builder made 8
+copies of gates, which added a level. Neither tree is kept. Earlier, a list of cells of drive 8 and
+up gave 13 levels at placement but did not converge under the crosstalk bound (run W6), and clusters
+of 24 sinks within 60 um gave 14 levels and 1,756 buffers (run W1).
+
+A clock net that drives no register or macro, a trunk, carries the rule ``clock_trunk``, which keeps
+the adjacent track on each side of the wire free on every layer that the net uses. The trunks are
+routed on met2 to met4 and the tree builder times them on met2 and met3 wire; met1 takes only the
+short pieces at cell pins. Wider met3 and met4 lower a long trunk's resistance (a 0.5 mm trunk at
+0.42 um has 56 ohm, against 78 ohm at 0.30 um) and still take three tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - track pitch
+     - space between default wires on adjacent tracks
+     - rule's width and spacing
+     - tracks that a ruled wire takes
+   * - met1
+     - 0.34 um
+     - 0.20 um
+     - 0.14 um, 0.21 um
+     - 3
+   * - met2
+     - 0.46 um
+     - 0.32 um
+     - 0.14 um, 0.33 um
+     - 3
+   * - met3
+     - 0.615 um (0.68 in the technology LEF)
+     - 0.315 um (0.38)
+     - 0.42 um, 0.39 um
+     - 3 (3)
+   * - met4
+     - 0.615 um (0.92)
+     - 0.315 um (0.62)
+     - 0.42 um, 0.63 um
+     - 3 (3)
+
+The floorplan declares the met3 and met4 tracks at 0.615 um (channel bound section). On those
+tracks the rule of releases up to R11, twice the least spacing, already freed the adjacent track on
+met3 and met4, but on met2 it asked for 0.28 um, less than the 0.32 um that default wires leave, and
+56 signal wires ran on a trunk's adjacent met2 track (run R11). The spacings above also free the
+adjacent track at the LEF's pitches. A flow script reads every ruled wire of the final DEF and
+fails where another net's wire runs on its adjacent track, beyond tapered pin access and pieces
+shorter than one pitch at a wire's end. It passes on every layer of the final layouts, and on R11's
+it fails on met2 (137.7 um alongside).
+
+Trunks into the north row keep the default rule. The north row's cut kept 3.6% of its tracks free
+after the tree with every trunk ruled (run X4) and 5.3% with the north row's trunks of 500 um and
+more ruled (run X5). With the rule on the feeds of the north row's SRAM clock drivers revision A
+kept 6.5%, but revision B's routed layout kept 4.8% (run W19). The ring clock's first levels, which
+come down from the ring pins through the north row, are among the nets left out. Each SRAM clock
+pin's driver, a leaf cell of its gate's tree, stands at the pin, so that the long wire into the
+channel is a trunk and the net at the macro is a stub: the 24 SRAM clock nets were 104 to 308 um
+long and are 6 to 18 um, but for two of 92 and 98 um where the row next to the pin had no room (run
+W20). The feeds of the south row's drivers carry the rule. Their capture skew stays within its
+limits (SRAM capture skew section).
+
+Freeing the adjacent track took the clock nets' coupling from 31.3% of their extracted wire
+capacitance to 30.2% (runs R11 and W20, slow corner). Most of a trunk's coupling is to wires on the
+second track and to the wires that cross it on the layers above and below, which the rule does not
+touch, so a ruled trunk is still about 24% coupled. The table gives the share by layer, for all
+clock nets and for the ruled trunks, before and after, from the clock coupling report, which puts
+each extracted segment's coupling on the segment's own layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - all clock nets, R11
+     - all clock nets, W20
+     - trunks, R11 (double spacing)
+     - trunks, W20
+   * - met1
+     - 32.4%
+     - 32.7%
+     - 28.8%
+     - 27.3%
+   * - met2
+     - 30.5%
+     - 29.7%
+     - 25.5%
+     - 24.4%
+   * - met3
+     - 30.3%
+     - 29.1%
+     - 24.2%
+     - 24.7%
+   * - met4
+     - 33.1%
+     - 30.5%
+     - 13.8%
+     - 21.5%
+   * - all
+     - 31.3%
+     - 30.2%
+     - 21.6%
+     - 23.5%
+
+The trunks of W20 include the south row's and the feeds of the band's SRAM clock drivers, which R11
+left on the default rule, so the two trunk columns cover different nets. By tree level, coupling is the share of the
+level's extracted wire capacitance, and the latest arrival is the level's drivers' as extracted at
+the slow corner, both from the clock coupling and crosstalk bound reports.
 
 .. list-table::
    :header-rows: 1
 
    * - clock, level
      - nets
-     - coupling
-     - arrivals (ns)
-     - power (mW)
-   * - clk 0
-     - 1, 1
-     - 34.0%, 45.9%
-     - 0.00 to 0.00, 0.00 to 0.00
-     - 0.005, 0.003
+     - coupling, R11 and W20
+     - latest arrival (ns), R11 and W20
    * - clk 1
-     - 1, 1
-     - 11.6%, 77.4%
-     - 0.21 to 0.21, 0.41 to 0.41
-     - 0.020, 0.035
+     - 1
+     - 77.4%, 51.5%
+     - 0.42, 0.40
    * - clk 2
-     - 1, 1
-     - 44.7%, 46.5%
-     - 0.36 to 0.36, 0.69 to 0.69
-     - 0.028, 0.044
+     - 1
+     - 46.5%, 34.0%
+     - 0.69, 0.66
    * - clk 3
-     - 1, 1
-     - 20.6%, 26.7%
-     - 0.59 to 0.59, 0.98 to 0.98
-     - 0.043, 0.036
-   * - clk 4
-     - 2, 3
-     - 18.3%, 19.8%
-     - 0.97 to 0.98, 1.17 to 1.20
-     - 0.073, 0.085
-   * - clk 5
-     - 4, 3
-     - 22.5%, 24.2%
-     - 1.21 to 1.26, 1.38 to 1.39
-     - 0.158, 0.110
-   * - clk 6
-     - 10, 10
-     - 24.6%, 27.6%
-     - 1.52 to 1.77, 1.61 to 1.79
-     - 0.117, 0.092
-   * - clk 7
-     - 12, 14
-     - 29.8%, 18.1%
-     - 1.76 to 2.13, 1.78 to 2.28
-     - 0.340, 0.078
-   * - clk 8
-     - 31, 18
-     - 44.3%, 37.9%
-     - 2.09 to 2.52, 2.02 to 2.58
-     - 0.144, 0.207
-   * - clk 9
-     - 39, 28
-     - 31.5%, 32.4%
-     - 2.32 to 2.79, 2.20 to 3.13
-     - 0.238, 0.275
-   * - clk 10
-     - 45, 44
-     - 36.0%, 31.4%
-     - 2.50 to 3.17, 2.46 to 3.27
-     - 0.740, 0.451
-   * - clk 11
-     - 71, 60
-     - 32.0%, 31.1%
-     - 2.81 to 3.66, 2.67 to 3.43
-     - 1.606, 0.790
-   * - clk 12
-     - 207, 89
-     - 33.7%, 34.2%
-     - 2.94 to 3.96, 2.89 to 3.60
-     - 4.610, 1.651
-   * - clk 13
-     - 362, 261
-     - 32.2%, 29.9%
-     - 3.06 to 3.85, 3.12 to 3.74
-     - 6.814, 3.439
-   * - clk 14
-     - 80, 231
-     - 30.1%, 29.8%
-     - 3.20 to 3.67, 3.26 to 3.82
-     - 1.919, 4.473
-   * - clk 15
-     - 52, 240
-     - 31.6%, 29.0%
-     - 3.34 to 3.37, 3.42 to 3.78
-     - 0.597, 4.413
-   * - clk 16
-     - -, 57
-     - -, 32.7%
-     - -, 3.56 to 3.63
-     - -, 1.268
-   * - ring_clk 0
-     - 1, 1
-     - 30.1%, 60.2%
-     - 0.00 to 0.00, 0.00 to 0.00
-     - 0.004, 0.002
-   * - ring_clk 1
-     - 1, 1
-     - 53.5%, 81.5%
-     - 0.49 to 0.49, 0.51 to 0.51
-     - 0.006, 0.008
-   * - ring_clk 2
-     - 1, 1
-     - 26.3%, 36.3%
-     - 0.85 to 0.85, 0.88 to 0.88
-     - 0.009, 0.011
-   * - ring_clk 3
-     - 1, 1
-     - 25.0%, 24.3%
-     - 1.44 to 1.44, 1.17 to 1.17
-     - 0.015, 0.010
-   * - ring_clk 4
-     - 6, 4
-     - 58.9%, 42.7%
-     - 1.76 to 1.83, 1.31 to 1.34
-     - 0.021, 0.011
-   * - ring_clk 5
-     - 7, 7
-     - 50.8%, 57.0%
-     - 1.95 to 2.08, 1.49 to 1.54
-     - 0.043, 0.038
-   * - ring_clk 6
-     - 12, 7
-     - 49.6%, 23.4%
-     - 2.12 to 2.31, 1.66 to 1.69
-     - 0.112, 0.023
-   * - ring_clk 7
-     - 43, 19
-     - 32.8%, 41.3%
-     - 2.27 to 2.47, 1.96 to 1.99
-     - 0.153, 0.090
-   * - ring_clk 8
-     - -, 38
-     - -, 31.5%
-     - -, 2.09 to 2.14
-     - -, 0.150
-   * - clk, all levels
-     - 919, 1062
-     - -
-     - -
-     - 17.45, 17.45
-   * - ring_clk, all levels
-     - 72, 79
-     - -
-     - -
-     - 0.36, 0.34
+     - 1
+     - 26.7%, 27.0%
+     - 0.98, 0.95
+   * - clk 4 to 7
+     - 30
+     - 18.1% to 27.6%, 16.1% to 27.8%
+     - 2.28, 2.25
+   * - clk 8 to 11
+     - 150
+     - 31.1% to 37.9%, 28.9% to 37.6%
+     - 3.43, 3.41
+   * - clk 12 to 16
+     - 878
+     - 29.0% to 34.2%, 27.8% to 32.1%
+     - 3.82, 4.06
+   * - ring_clk 0 to 1
+     - 2
+     - 60.2% and 81.5%, 60.2% and 83.3%
+     - 0.51, 0.52
+   * - ring_clk 2 to 8
+     - 77
+     - 23.4% to 57.0%, 24.1% to 50.1%
+     - 2.14, 2.17
+
+Hold repair follows the clock network. Under the crosstalk bound the route stage repairs hold on a
+tree whose non-shared branches are about 30% coupled, and each register pair whose capture branch
+runs late gets delay cells. The hold cells by the class of path that they serve, counted by a flow
+script that traces each cell back to its startpoints and on to its endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2 (R10)
+     - R11
+     - W20
+   * - register to register
+     - 510
+     - 1,676
+     - 1,108
+   * - register to SRAM
+     - 9
+     - 375
+     - 249
+   * - ports
+     - 4
+     - 135
+     - 121
+   * - scan shift
+     - 440
+     - 1,408
+     - 956
+   * - other
+     - 1
+     - 3
+     - 3
+   * - all
+     - 964
+     - 3,597
+     - 2,437
+
+The new clock network removes 1,160 of R11's hold cells (4,086 um² of 19,730). The rest against
+release 1.2 come from the bound itself, which release 1.2 did not judge with the clocks apart. The
+register to SRAM class lost 126 cells with the SRAM clock drivers at their pins, and register pairs
+lost 568.
 
 Channel bound
 ~~~~~~~~~~~~~
@@ -1276,8 +1317,8 @@ each ring bit crossed that edge three times on its way from the pin at the top o
 the buffer, back up to the register and down to the band. These buffers now join their register's
 fence before every legalization. On revision A (run Y2) the global route ends with no gcell edge
 over capacity and without the last-resort path. After the clock tree a net of a non-default rule
-counts the tracks that its rule takes, three for the clock rule's double spacing. The cuts keep
-these shares of their tracks free (run W8).
+counts the tracks that its rule takes, three for the clock rule. The cuts keep these shares of their
+tracks free on revision A and on the changes' routed layouts (run W20).
 
 .. list-table::
    :header-rows: 1
@@ -1285,12 +1326,18 @@ these shares of their tracks free (run W8).
    * - cut
      - placed
      - after the clock tree, rules counted
+     - rounding change, routed
+     - revision B, routed
    * - north row
      - 638 nets of 693 tracks, 7.9% free
      - 644 of 693, 7.1% free
+     - 646 of 693, 6.8% free
+     - 653 of 693, 5.8% free
    * - south row
      - 467 of 703, 33.6% free
-     - 499 of 703, 29.0% free
+     - 520 of 703, 26.0% free
+     - 520 of 703, 26.0% free
+     - 522 of 703, 25.7% free
 
 The route stage and both change stages are also judged by the router's log. The whole global
 route must end without overflow, and no incremental session may stop on congestion, end over
@@ -1365,9 +1412,11 @@ credit. Timing windows and couplings below the extractor's threshold are not che
 noise has a check of its own.
 
 The route stage repairs under the same bound at both corners, with 0.1 ns of setup kept in hand
-(with 0.05 ns revision A missed the bound by 0.03 ns on one port path, run W7). Revision A then
-holds it with +0.013 ns of setup and +0.024 ns of hold (run W8), and the two changes miss setup by
-0.097 and 0.121 ns (run C4), which stand open. Its timing follows sign-off's:
+(with 0.05 ns revision A missed the bound by 0.03 ns on one port path, run W7). With the clock
+network of the clock network section revision A holds it with +0.017 ns of setup and +0.019 ns of
+hold, the rounding change with +0.009 and +0.019 ns and revision B with +0.000 and +0.012 ns (run
+W20), where the changes had missed setup by 0.097 and 0.121 ns on R11's network. Its timing follows
+sign-off's:
 the func mode stays under its case analysis (only the shift mode frees ``scan_en`` and
 ``test_mode`` for repair), and the constraints are read again after each extraction, so that the
 port budgets count from the register at the mean clock arrival of the extracted tree. Without
@@ -1378,7 +1427,12 @@ repairs under the bound, and judges slews and loads on the coupling as extracted
 change's nets over a slew limit, grow in place to the next size that their row has room for,
 keeping their origin, so that no cell moves; spare cells serve only within 20 um of a new gate's
 place. Repair adds no cell once 265 are added, inside the changes' allowance of 300: a round from
-there on only grows cells in place and sizes the change's own cells. A spacing rule on the
+there on only grows cells in place and sizes the change's own cells. The rounds after routing read
+hold under the bound and repair it with no margin: with 0.1 ns in hand a round on revision B put 83
+hold buffers on revision A's endpoints at +0.014 ns, which they did not move, and took the change to
+311 cells (run W17). The sweep of gates that a change leaves unread removes only cells that synthesis
+named or that the change adds; a repair, hold or clock cell of revision A stays in place with its
+input on its net, so that revision B's frozen exceptions name no generated cell. A spacing rule on the
 changes' long nets was tried and left out (runs Z2, Z3). A new register takes the clock leaf of the
 register that reaches it through the most cells, the likely launch of its longest path, so that
 their clocks part at a leaf. The rounding change's new register took the leaf of its nearest
@@ -1432,9 +1486,14 @@ driver of a reset or SRAM control net (run G3, 39 clock nets, worst 0.543 V; 23 
 SRAM control). The nets that miss are the clock trunks and SRAM clock nets, long wires with few
 pins, whose charge-sharing figure stays at 40% to 60% of the supply with double spacing, and long
 buffered reset nets. The large-signal holding resistance of the library's strongest buffers (500 to
-700 ohm) and aggressor slews of some 30 ps keep Devgan's figure above the threshold too. Only
-shields would bring them under it, and the router cannot draw shields. The misses stand as open items with
-their figures in the pending list.
+700 ohm) and aggressor slews of some 30 ps keep Devgan's figure above the threshold too. The clock
+rule of those runs freed no track on met2. With a rule that frees the adjacent track on every layer
+and the SRAM clock drivers at their pins, revision A has 53 clock nets over at the slow corner (run
+W20, R11: 71), the worst the ring clock's root net in the north row at 1.143 V, which the rule leaves
+out; 22 reset nets (worst 0.737 V) and 3 SRAM controls (0.285 V) are over. The rest of a trunk's
+coupling is to the second track and to crossing wires. The misses stand as open items with their
+figures in the pending list, and the bound stays as a screen: the nets that it puts over its
+threshold are judged by circuit simulation (next section).
 
 Glitch simulation
 ~~~~~~~~~~~~~~~~~
@@ -1467,6 +1526,9 @@ each clock gate takes its enable, and the registers' data then turns to the oppo
      - the peak at the pin, a Liberty capacitance, stays below the bound's 10% of the supply
    * - antenna diode
      - not judged; it loads the net by its Liberty capacitance
+   * - register data pin (``D``, ``SCD``, ``SCE``, ``DE``), as a receiver or a next stage
+     - not judged; it loads the net by its Liberty capacitance, since the register samples it only
+       at its clock edge, where noise is a delay that the crosstalk bound covers
 
 The noise margin of a cell's input is the input voltage, from the held rail, at which the output of
 the cell's first stage (a node that the pin's transistors drive and that both an n and a p channel
