@@ -4,6 +4,7 @@ import array
 import bisect
 import hashlib
 import itertools
+import math
 import os
 import re
 import shutil
@@ -868,7 +869,8 @@ def build_victim(victim, net, rail, corner, context, raw_name):
     for name in sorted(used):
         lines.append('v%s %s 0 %s' % (name, name, pwl(sources[name], supply)))
 
-    stop = ramp_end + max(AFTER, times['data_turn'] - times['toggle_end'])
+    # a stop time between two print steps ended one deck in 'timestep too small' at its very last point
+    stop = math.ceil(1000 * (ramp_end + max(AFTER, times['data_turn'] - times['toggle_end']))) / 1000
     saved = sorted(set(spice.values())) + sorted(set(receiver['observe'] for receiver in receivers
                                                      if 'observe' in receiver))
     lines += ['.tran 1p %.4fn 0 %dp' % (stop, STEP_PS), '.save %s' % ' '.join('v(%s)' % node for node in saved),
