@@ -8,7 +8,8 @@ the 58% outline had a read of its own (F1 to F5), with only the requirements and
 section. The floorplan of release 1.1 had another (F6 to F10), with the change, its plan sections
 and the records of runs X4, X5 and Y2. The two engineering changes had one too (E1 to E6), with the
 requirements, their specification and the change plan. Cases K1 to K7 come from a read of release
-1.2's records against the clock network's signal integrity, and from the runs that followed it. Every row below changed the plan or the design, or gives the
+1.2's records against the clock network's signal integrity, and from the runs that followed it, and
+cases K8 to K12 from a read of the head's clock network, glitch check and records (run R11). Every row below changed the plan or the design, or gives the
 reason why not. The last column names the test or
 run that covers each row and says where it has not run yet. Bench runs are the runs of the
 top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run records.
@@ -384,3 +385,51 @@ top-level testbench (``+test=NAME``), and runs P1 to P3 are recorded in the run 
        allowance grow and size cells only. The change still misses by 0.097 ns at 269 cells; the miss
        stands open.
      - runs C1 to C4, run R11 (open)
+   * - K8
+     - The clock rule, twice the least spacing, was said to free no track on met2 or met4, so the
+       runs that tried it counted for nothing there. Read from the DEF, it freed none on met2 (56
+       signal wires on a trunk's adjacent track) and did free the adjacent met3 and met4 tracks,
+       which the floorplan declares at 0.615 um, not at the LEF's 0.92 um.
+     - high
+     - The rule's spacing is set per layer so that it frees the adjacent track on met1 to met4 at
+       the declared and at the LEF's pitches, met3 and met4 are 0.42 um wide, and a check of the
+       final DEF fails where another net runs on a ruled wire's adjacent track. The rule goes to
+       every trunk but those into the north row, and each SRAM clock driver stands at its pin.
+       The clock nets' coupling fell from 31.3% to 30.2%: most of a trunk's coupling is to the
+       second track and to crossing wires.
+     - clock rule check on R11 (fails on met2) and R12 (passes); runs X1 to X5, W17 to W20
+   * - K9
+     - The glitch bound is a screen: every neighbour switching at once, a large-signal holding
+       resistance, no aggressor wire resistance, a threshold at the receiver's slew measurement
+       point, and no word on whether a glitch propagates or upsets a register.
+     - high
+     - The screen stays as it is, an upper bound with its open rows. Every clock, reset and SRAM
+       control net that it puts over its threshold is simulated in ngspice with the kit's models
+       and cell netlists, and judged at its receivers (glitch simulation section); the screen must
+       bound every simulated peak.
+     - glitch simulation on the layouts of runs R11 and R12 (passes), and on a copy with one clock net's coupling scaled by 20 (fails)
+   * - K10
+     - Hold cells went from 954 (release 1.2) to 3,456 named at the top (3,597 in all), repaired
+       under the split bound while the clock nets stayed 31% coupled.
+     - medium
+     - Hold cells are counted by the class of path that they serve. With the new clock network
+       and the SRAM clock drivers at their pins, 2,437 remain: register pairs 1,108 (R11: 1,676),
+       register to SRAM 249 (375), ports 121 (135), scan shift 956 (1,408). The rest against
+       release 1.2 come from the split bound itself, which release 1.2 did not judge.
+     - hold cell report on R10, R11 and R12
+   * - K11
+     - Revision B's frozen exceptions named ``load_slew8928``, a name that repair gave a buffer of
+       revision A, which a rebuild can change.
+     - medium
+     - The change stage sweeps only cells that synthesis named or that the change adds. A cell
+       that the layout added to revision A and that the change leaves unread stays in place with
+       its input on its net, and the exceptions name no generated cell.
+     - frozen check of revision B in runs W19 and R12
+   * - K12
+     - A scratch run rebuilt release 1.2's change folders from revision A's route before they were
+       read, and a commit message claimed a pass that held for revision A only.
+     - medium
+     - Trials run in scratch folders or worktrees of their own, never in the build folder that a
+       record reads. R10's change layouts were not rebuilt, so their SRAM capture skew and wire
+       figures stay unread.
+     - runs X1 to W20 and R12 (each in a folder of its own)

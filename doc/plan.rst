@@ -1068,7 +1068,8 @@ that capture its read data. The builder balances the gated branches against the 
 the same clock, picks its cells from the library's buffers and inverters, and groups sinks into
 clusters of up to 64 pins.
 
-The tree of ``clk`` has 16 levels of cells (paths of 13 to 16) and 3.44 to 3.49 ns of insertion
+The figures of this section marked W20 are those of release 1.3, whose run R12 rebuilt W20's three
+layouts byte for byte. The tree of ``clk`` has 16 levels of cells (paths of 13 to 16) and 3.44 to 3.49 ns of insertion
 delay at placement, that of ``ring_clk`` 8 levels and 1.95 ns. Three things set the depth. The
 clock pin stands in the south row's centre channel, and the first four levels are long wires that
 cross the band to the branch points (471, 686 and 402 um at levels 1 to 3, 1.10 ns at level 4 at the
@@ -1602,7 +1603,46 @@ limit because the macro is not simulated.
      - 0.524 V
      - 0.003 V
 
-A check of one layout runs for about 15 to 17 minutes on five ngspice processes of one thread each.
+On release 1.3's layouts (run R12) the SRAM clock nets are stubs at their drivers and no longer
+over the bound's threshold, and every flagged net passes again at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout, corner
+     - nets simulated (clock, reset, SRAM)
+     - largest peak, clock nets
+     - largest peak, reset nets
+     - least margin, and where
+   * - revision A, slow
+     - 53, 22, 3
+     - 0.459 V (bound 1.143 V)
+     - 0.314 V
+     - 0.067 V, an SRAM ``csb0`` pin
+   * - revision A, typical
+     - 72, 29, 4
+     - 0.650 V
+     - 0.432 V
+     - 0.036 V, the same pin
+   * - revision A, fast
+     - 78, 30, 4
+     - 0.747 V
+     - 0.526 V
+     - 0.039 V, the same pin
+   * - rounding change, slow, typical and fast
+     - 54, 22, 3; 73, 29, 4; 79, 30, 4
+     - as revision A
+     - as revision A
+     - as revision A
+   * - revision B, slow, typical and fast
+     - 54, 23, 4; 71, 30, 5; 76, 30, 5
+     - 0.460, 0.651 and 0.748 V
+     - 0.314, 0.432 and 0.526 V
+     - 0.066, 0.036 and 0.038 V, the same pin
+
+The least margin at a cell is 0.152 V, at a clock buffer's input behind a net of stage 1's
+``u_img0`` gate. A check of one layout runs for 332 to 351 s on twelve ngspice processes of one
+thread each (run R12), and for about 15 to 17 minutes on five.
 A copy of revision A's slow extraction with the coupling of ``clknet_leaf_1_g_stage1_u_stage1__0717_``
 scaled by 20 puts that net at 1.480 V in the bound, and in simulation its 16 registers lose their
 value when the net is held low (a 1.159 V peak), so the check fails.

@@ -432,3 +432,34 @@ were not read again: their logs were not kept.
      - 0
      - 762,249 (A, sign-off)
      - :doc:`r11-signoff`
+   * - X1 to X5
+     - trials of the per-layer clock rule, not committed
+     - global route of revision A (X3 to the route stage's first round)
+     - at global route +0.28 (X1), 0.00 (X2), +0.13 (X3), -0.15 (X4), +0.27 (X5)
+     - not read
+     - at global route +0.08 (X1), +0.09 (X2), +0.06 (X3), +0.09 (X4, X5)
+     - 0, but 2 gcell edges (X2)
+     - not reached
+     - not read
+     - :doc:`x1-w20-clock-rule`
+   * - W17 to W20
+     - trials of the clock rule and the change stage; W20 is b1170bb's flow
+     - final layouts of revision A and both changes
+     - under the split bound +0.044 (W17), +0.040 (W19), +0.017 (W20); W20's changes +0.009 and +0.000
+     - 0 under the bound (W19, W20)
+     - under the bound +0.016 (W17), +0.033 (W19), +0.019 (W20)
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`x1-w20-clock-rule`
+   * - R12
+     - b1170bb (clean clone)
+     - make signoff: SIGNOFF PASS on revision A (28), the rounding change (30) and revision B (30);
+       every own check passed with the glitch screen's 27 rows open; release bars passed on both revisions
+     - +0.872 (A), +0.581 (rounding and B); under the split bound +0.017 (A), +0.009 (rounding), +0.000 (B)
+     - 0 as extracted and under the bound
+     - +0.157 (A), +0.152 (rounding and B); under the bound +0.019, +0.019 and +0.027
+     - 0 (whole global route)
+     - 0
+     - 778,619 (A, sign-off)
+     - :doc:`r12-release`
