@@ -70,8 +70,10 @@ $(2)-sram-slew:
 $(2)-coupling-bound:
 	$$(MAKE) coupling-bound FINAL_DIR=$$($(1)_DIR)/final VIEWS_DIR=$$(ECO_VIEWS_DIR) COUPLING_LAYOUT=osrad_$(2)
 
-# SRAM capture skew on the change's extraction; its DEF is named made, so that the sub-make only reads it
+# SRAM capture skew on the change's extraction; its DEF is named made, so that the sub-make only reads it,
+# and the report is written anew each time, since a report older than the layout would otherwise stand
 $(2)-sram-skew: $$($(1)_DIR)/final/$$(TOP).def
+	rm -f $$($(1)_DIR)/final/sram_skew.rpt
 	$$(MAKE) -o $$($(1)_DIR)/final/$$(TOP).def $$($(1)_DIR)/final/sram_skew.rpt FINAL_DIR=$$($(1)_DIR)/final \
 	  VIEWS_DIR=$$(ECO_VIEWS_DIR)
 
