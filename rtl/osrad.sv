@@ -66,6 +66,7 @@ module osrad
   logic [15:0]                   in_data;
   logic                          in_user;
   logic                          in_pop;
+  logic [2:0]                    in_remaining;
 
   config_t                       first_applied_set;
   logic [FIRST_LEVEL_WIDTH-1:0]  first_level;
@@ -157,7 +158,8 @@ module osrad
     .data          (in_data),
     .last          (),
     .user          (in_user),
-    .pop           (in_pop)
+    .pop           (in_pop),
+    .remaining     (in_remaining)
   );
 
   // pass stages
@@ -177,6 +179,7 @@ module osrad
     .in_data       (in_data),
     .in_user       (in_user),
     .in_pop        (in_pop),
+    .in_remaining  (in_remaining),
     .out_level     (first_level),
     .out_push      (first_push),
     .out_data      (first_data),
@@ -227,6 +230,7 @@ module osrad
       .in_data       (fifo_word[15:0]),
       .in_user       (fifo_word[16]),
       .in_pop        (fifo_pop),
+      .in_remaining  (),
       .out_level     (output_level),
       .out_push      (output_push),
       .out_data      (output_data),

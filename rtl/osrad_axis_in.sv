@@ -11,7 +11,8 @@ module osrad_axis_in (
   output logic [15:0] data,
   output logic        last,
   output logic        user,
-  input  logic        pop
+  input  logic        pop,
+  input  logic [2:0]  remaining
 );
 
   logic [15:0] port_tdata;
@@ -30,6 +31,7 @@ module osrad_axis_in (
   logic        skid_valid;
   logic [17:0] skid_word;
   logic        ready_next;
+  logic [2:0]  in_flight;
 
   // west port registers
   always_ff @(posedge clk) begin
@@ -77,7 +79,12 @@ module osrad_axis_in (
   // ready counts a transfer at every edge while it is high, so the skid keeps room for
   // the sample in the port registers and the one that may follow it
   assign skid_level_next = skid_level + 2'(skid_push) - 2'(skid_pop);
-  assign ready_next = configured & ((skid_level_next == 2'd0) | (skid_level_next == 2'd1 & ~ready));
+
+  // samples taken but not popped, and the one that the next edge may transfer; the frame's end
+  // shuts the input while all that it still needs is in flight
+  assign in_flight = 3'(skid_level) + 3'(taken) + 3'(ready);
+  assign ready_next = configured & (in_flight < remaining)
+                      & ((skid_level_next == 2'd0) | (skid_level_next == 2'd1 & ~ready));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -18,6 +18,7 @@ module osrad_stage
   input  logic [15:0]            in_data,
   input  logic                   in_user,
   output logic                   in_pop,
+  output logic [2:0]             in_remaining,
 
   input  logic [LEVEL_WIDTH-1:0] out_level,
   output logic                   out_push,
@@ -135,6 +136,7 @@ module osrad_stage
     .in_valid               (in_valid),
     .in_user                (in_user),
     .in_pop                 (in_pop),
+    .in_remaining           (in_remaining),
     .out_level              (out_level),
     .out_push               (out_push),
     .out_user               (out_user),

@@ -22,6 +22,7 @@ module osrad_stage_control
   input  logic                   in_valid,
   input  logic                   in_user,
   output logic                   in_pop,
+  output logic [2:0]             in_remaining,
 
   input  logic [LEVEL_WIDTH-1:0] out_level,
   output logic                   out_push,
@@ -104,6 +105,8 @@ module osrad_stage_control
   logic               drop;
   logic               tag_enable;
   logic               tag_clock;
+  logic               open_early;
+  logic               last_few;
 
   // entry counters, for the position that enters at the next step
   logic [8:0]         beam;
@@ -170,6 +173,7 @@ module osrad_stage_control
     end
 
     assign set_pending = pending;
+    assign open_early = ~(pending | delivered);
     assign scale = applied.stage0.speckle_scale;
     assign time_step = applied.stage0.time_step;
   end else begin : g_apply_upstream
@@ -189,6 +193,7 @@ module osrad_stage_control
     end
 
     assign set_pending = 1'b0;
+    assign open_early = 1'b1;
     assign scale = applied.stage1.speckle_scale;
     assign time_step = applied.stage1.time_step;
   end
@@ -289,6 +294,20 @@ module osrad_stage_control
   assign advance_east = advance[EAST] | ~rst_n;
   assign tag_enable = advance[CONTROL] | ~rst_n;
   assign in_pop = (run_copy[CONTROL] & advance[CONTROL]) | drop;
+
+  // samples the input may still take for this frame beyond those popped, saturated at 7; the
+  // input stays shut from the frame's last sample until the drain's last cycle, or the one before
+  // it when no set is to be applied, so the next frame's first sample arrives as the stage goes idle
+  assign last_few = (beam == 9'(last_beam)) & ((last_sample - sample) < 9'd6);
+
+  always_comb begin
+    case (state)
+      RUN: in_remaining = last_few ? 3'(last_sample - sample) + 3'd1 : 3'd7;
+      FLUSH: in_remaining = 3'd0;
+      DRAIN: in_remaining = (drain_end || (drain == 6'(DRAIN_STEPS - 2) && open_early)) ? 3'd7 : 3'd0;
+      default: in_remaining = 3'd7;
+    endcase
+  end
 
   // entry counters
   always_ff @(posedge clk or negedge rst_n) begin

@@ -85,7 +85,8 @@ module osrad_stream_tb;
     .data          (in_data),
     .last          (in_last),
     .user          (in_user),
-    .pop           (in_pop)
+    .pop           (in_pop),
+    .remaining     (3'd7)
   );
 
   osrad_fifo #(
