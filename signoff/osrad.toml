@@ -34,7 +34,7 @@ to_ns = "busy_to_ns"
 [[coverage.exclude]]
 module = "osrad_stage_control"
 text = ["default: begin"]
-reason = "the state register holds only the four encoded states, so no input reaches the default arm; it returns a corrupted state to idle"
+reason = "the state register holds only the five encoded states (IDLE, START, RUN, FLUSH, DRAIN) in its three bits, so no input reaches the default arm; it returns a corrupted state to idle"
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "the SRAM's typical Liberty limits its address and mask pins to 0.04 ns, which no cell meets at the slow corner; sign-off holds them to the SDC's design-wide 1.5 ns, and the layout's repair holds every SRAM signal input to 0.5 ns through the flow's run-time view, which the project's check sram-slew measures on each final layout"
