@@ -207,17 +207,22 @@ The input is AXI4-Stream. A sample is transferred at a rising edge of ``clk`` wh
 ``s_axis_tvalid`` and ``s_axis_tready`` are both high. ``s_axis_tready`` comes from a register.
 It is low while the pixel domain is in reset, and after every pixel reset until the second edge
 after the first delivery of a configuration set (see Configuration). Otherwise it is high when
-the skid buffer can take the sample in the west port registers and one more. With the input
-always valid and the output always ready, the block takes one sample per cycle within a frame.
+the skid buffer can take the sample in the west port registers and one more, and the frame in
+progress still needs a sample beyond those already taken. With the input always valid and the
+output always ready, the block takes one sample per cycle within a frame, apart from two cycles
+after the frame's first two samples, in which ``s_axis_tready`` is low while stage 0 starts the
+frame.
 
 An idle stage 0 drops every transferred sample until one with ``s_axis_tuser`` high, which
 becomes sample (0, 0) of a frame. The frame then takes exactly H·W samples, counted with the
 geometry of the applied set. ``s_axis_tlast`` is not used, and ``s_axis_tuser`` high inside a
-frame is ignored, because the counters and not the sideband decide the position. After the last
-sample of a frame the block takes at most two more samples into its skid buffer and then holds
-``s_axis_tready`` low while stage 0 flushes, drains and starts the next frame, which again begins
-only with ``s_axis_tuser``. Frame starts are therefore at least H·W + 3·W + 38 cycles apart, one
-cycle more when a new set is applied between the frames (132,646 cycles for 256 x 512).
+frame is ignored, because the counters and not the sideband decide the position. From the
+transfer of a frame's last sample, ``s_axis_tready`` stays low while stage 0 flushes and drains.
+The next sample can be transferred at the edge that ends the drain, or at the edge after it when
+a set is pending, so that it reaches stage 0 as soon as stage 0 can start a frame. The next frame
+again begins only with ``s_axis_tuser``. Frame starts are therefore at least H·W + 3·W + 38
+cycles apart, one cycle more when a new set is applied between the frames (132,646 cycles for
+256 x 512).
 
 Output stream
 -------------
@@ -233,7 +238,9 @@ pixel reset until the first sample. ``m_axis_tdata`` is not reset and has meanin
 ``m_axis_tvalid`` is high.
 
 With the input without gaps and ``m_axis_tready`` always high, output sample (y, x) leaves a fixed
-time after input sample (y, x) was transferred.
+time after input sample (y, x) was transferred, in every frame, also when frames follow back to
+back. A set delivered in the last cycle of stage 0's drain is applied after the next frame's first
+two samples have been taken, and adds one cycle to their latency.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +264,9 @@ Register ring
 Requests travel around a ring of nodes on ``ring_clk``. A request is a ring cycle with
 ``ring_in_valid`` high, carrying ``write``, ``done``, ``addr`` and ``data``. The node registers
 every ring input and output. A request sampled at ring edge k is on ``ring_out_*`` after edge
-k+1, so the next node samples it at edge k+2, two ring cycles after this node did. Requests may
-come back to back in every ring cycle.
+k+1, so the next node samples it at edge k+2, two ring cycles after this node did. It is served at
+edge k+1: a read returns the register as it stood before that edge, and a write takes effect at
+it. Requests may come back to back in every ring cycle.
 
 A request is served when ``addr[15:8]`` equals ``RING_NODE`` and ``done`` is 0. A served write
 stores the data into the register at ``addr[7:0]`` and passes the data on unchanged. A served read
@@ -379,16 +387,20 @@ pixel domain.
    * - COMMIT_BUSY read as 0
      - reads served from ring edge E+6 (at most E+9)
    * - a change of SET_PENDING or STATS_DROPPED seen by a STATUS read
-     - second ring edge after the change (third)
+     - third ring edge after the change (fourth)
 
 While the handshake is busy the transfer register does not change, and a further COMMIT is
 dropped and sets COMMIT_DROPPED. Register writes during the handshake take effect at once, so
 reads and the next commit see them, but they do not change the set in flight.
 
 The pixel domain keeps the newest delivered set. Stage 0 applies it in its first idle cycle after
-draining a frame, or at once when it is empty after a pixel reset, and only then starts the next
-frame. SET_PENDING is high from delivery until that cycle. A set delivered in or after the cycle
-in which an idle stage 0 starts a frame applies to the frame after. Stage 1 applies the set that
+draining a frame, or in the cycle after its delivery when it is already idle (as after a pixel
+reset), and only then starts the next frame. SET_PENDING is high from delivery until that cycle,
+so for a stage 0 that is already idle it is high for one cycle only, and a STATUS read may never
+see it. A cycle is named by the ``clk`` edge that begins it: a set is delivered in the cycle that
+begins when the delivered register loads, and an idle stage 0 starts a frame in the cycle that
+begins at the edge that transfers its TUSER sample. A set delivered in or after the cycle in
+which an idle stage 0 starts a frame applies to the frame after. Stage 1 applies the set that
 stage 0 applied to a frame when that frame's first sample reaches it. A commit at any time,
 including the window between the two stages' frame starts, therefore changes the frames that
 stage 0 starts afterwards and no other.
@@ -610,7 +622,8 @@ and the acknowledge high, and phase 4 both low while the source still sees the a
 
 Because a commit in flight during a pixel reset may not be delivered again, and the input stays
 not ready until a delivery, firmware must wait for COMMIT_BUSY = 0 after a pixel reset and then
-commit.
+commit. A commit served before ``rst_n`` rises reads COMMIT_BUSY = 0 from the eighth ring edge
+(eleventh) after the pin rises at the latest.
 
 Scan shift
 ----------

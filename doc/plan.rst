@@ -457,9 +457,12 @@ Throughput and latency
 With the output always ready and the next frame waiting at the input, stage 0 starts a frame
 every H·W + 3·W + 36 + 2 cycles (the samples, the flush, the drain and the two start cycles), and
 one cycle more when a new set is applied between the frames. Stage 1 flushes while stage 0 fills
-with the next frame, so the cascade keeps this period. At the input, after the last sample of a
-frame the block takes at most two more samples into its skid buffer and then holds
-``s_axis_tready`` low until stage 0 starts the next frame.
+with the next frame, so the cascade keeps this period. Stage 0's control tells the input how many
+samples the frame still needs beyond those it has popped, and the input counts those in its skid
+buffer and port registers and the one that the next edge may transfer. It holds
+``s_axis_tready`` low from the transfer of a frame's last sample until the drain's last cycle, or
+until the first idle cycle when a set is pending, so the next frame's first sample arrives as
+stage 0 can start and waits only over its start cycles.
 
 A stage between the block's ports adds 3·W + 39 cycles. A sample moves from the west port
 registers into the front register in one cycle, reaches the output register 3·W + 35 steps later,
@@ -495,7 +498,8 @@ Firmware writes the configuration registers over the ring and then sets the comm
 commit copies the set (geometry, rectangle, coherence constant, and each stage's time step and
 speckle scale) into a transfer register, and a four-phase handshake moves it to the pixel
 domain's delivered register. Stage 0 applies the newest delivered set when it is idle, that is
-after its drain, or at once when it is empty after a reset. Stage 1 takes stage 0's applied set
+in its first idle cycle after its drain, or in the cycle after the delivery when it is already
+idle (as after a reset). Stage 1 takes stage 0's applied set
 when it starts a frame, which is safe because the FIFO between them is shallower than a frame.
 An assertion in stage 1's control checks that an idle stage 1 finds TUSER at the head of its
 FIFO. One frame therefore never sees two configurations, whatever the time of a commit. The
