@@ -26,6 +26,7 @@ EQUIV_RUN = $(EQUIV) --config job.yaml
 # simulator options used by the make rules
 SIM_TOP = --top
 SIM_PARAMETER = -G
+SIM_DEFINE = -D
 SIM_FILELIST = -f
 SIM_LIBRARY = -v
 SIM_THREADS = --threads $(THREADS)
