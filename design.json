@@ -69,6 +69,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=frames",
+      "+test=back_to_back",
       "+test=commits",
       "+test=statistics",
       "+test=registers"

@@ -99,9 +99,31 @@ step() {
   fi
 }
 
+# a rule that fails while signoff/pending lists it by name is an open miss, and a listed rule that passes
+# fails until its row goes
+listed_rule() {
+  local rule=$1
+  local row
+  row=$(grep "^$rule " signoff/pending)
+  if make "$rule"; then
+    if [ -n "$row" ]; then
+      echo "$rule passes, so its row in signoff/pending must go"
+      return 1
+    fi
+  elif [ -n "$row" ]; then
+    echo "open: $row"
+  else
+    return 1
+  fi
+}
+
+unit_and_one_stage() {
+  make unit && listed_rule bench-one-stage
+}
+
 step 1 "model self-test" make model-test
 step 2 "test cases against the model" make cases-check
-step 3 "unit testbenches" make unit
+step 3 "unit testbenches and the one-stage bench run" unit_and_one_stage
 step 5 "synthesis" make synth
 step 6 "equivalence of the synthesized netlist" make equiv
 step 7 "layout through the clock tree, floorplan check and channel bound" make place check-floorplan channels

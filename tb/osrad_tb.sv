@@ -1,12 +1,13 @@
 `timescale 1ns / 1ps
 
-module osrad_tb;
+module osrad_tb #(
+  parameter int STAGES = 2
+);
 
   localparam logic [7:0] NODE = 8'h10;
   localparam int POOL = 1 << 19;
   localparam int MAX_CASES = 64;
   localparam int MAX_TAGS = 1024;
-  localparam int MAX_FRAME = 256 * 512;
 
   // register offsets
   localparam int CONTROL = 'h00;
@@ -66,7 +67,15 @@ module osrad_tb;
   logic [15:0] scan_in;
   wire [15:0] scan_out;
 
+  // sign-off runs the block with its default parameters, so only a build that defines BENCH_STAGES
+  // passes the stage count on
+`ifdef BENCH_STAGES
+  osrad #(
+    .STAGES(STAGES)
+  ) dut (
+`else
   osrad dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
@@ -330,8 +339,8 @@ module osrad_tb;
   int accepted_count [MAX_TAGS];
   int first_accept_cycle [MAX_TAGS];
   real first_accept_ns [MAX_TAGS];
-  int accept_cycle [MAX_FRAME];
-  int measure_tag;
+  int accept_cycle [MAX_TAGS][$];
+  bit measured [MAX_TAGS];
   int total_accepted;
   bit in_stop;
 
@@ -396,6 +405,8 @@ module osrad_tb;
     frame.random_last = random_last;
     accepted_count[frame.tag] = 0;
     first_accept_cycle[frame.tag] = -1;
+    accept_cycle[frame.tag].delete();
+    measured[frame.tag] = 1'b0;
     in_next_tag++;
     in_queue.push_back(frame);
     return frame.tag;
@@ -424,8 +435,7 @@ module osrad_tb;
           end
           accepted_count[in_beat_tag]++;
           total_accepted++;
-          if (in_beat_tag == measure_tag)
-            accept_cycle[in_beat_position] = cycle;
+          accept_cycle[in_beat_tag].push_back(cycle);
         end
       end
       if (!in_have && !in_stop && !stall_now(0)) begin
@@ -487,6 +497,7 @@ module osrad_tb;
   int frame_match [MAX_TAGS];
   int first_out_cycle [MAX_TAGS];
   int last_out_cycle [MAX_TAGS];
+  int leave_cycle [MAX_TAGS][$];
   real last_out_ns [MAX_TAGS];
   int out_transfers;
   int latency_max;
@@ -504,6 +515,7 @@ module osrad_tb;
     frame_done[tag] = 1'b0;
     frame_match[tag] = -1;
     first_out_cycle[tag] = -1;
+    leave_cycle[tag].delete();
     if (case1 >= 0) begin
       if (case_beams[case0] != case_beams[case1] || case_samples[case0] != case_samples[case1])
         fail("bench: two candidate cases differ in geometry");
@@ -557,8 +569,10 @@ module osrad_tb;
         end
       end
     end
-    if (frame.tag == measure_tag && cycle + 1 - accept_cycle[out_position] > latency_max)
-      latency_max = cycle + 1 - accept_cycle[out_position];
+    leave_cycle[frame.tag].push_back(cycle + 1);
+    if (measured[frame.tag] && out_position < accept_cycle[frame.tag].size()
+        && cycle + 1 - accept_cycle[frame.tag][out_position] > latency_max)
+      latency_max = cycle + 1 - accept_cycle[frame.tag][out_position];
     if (out_position == watch_position && watch_cycle < 0)
       watch_cycle = cycle + 1;
     out_position++;
@@ -1172,7 +1186,7 @@ module osrad_tb;
     stats_base();
     tag_a = send_frame(a, 0, -1, 1'b0);
     tag_b = send_frame(b, 0, -1, 1'b0);
-    measure_tag = tag_a;
+    measured[tag_a] = 1'b1;
     expect_frame(a, -1, tag_a);
     expect_frame(b, -1, tag_b);
     stats_expect_frame(a);
@@ -1195,6 +1209,155 @@ module osrad_tb;
                    first_accept_cycle[tag_b] - first_accept_cycle[tag_a], latency_max));
     stats_finish();
     check_no_drops();
+  endtask
+
+  // back to back: frames with the input always valid and the output always ready, where every sample
+  // leaves a fixed time after its transfer and stage 0 starts a frame once per period
+  function automatic bit reset_set(input int id);
+    return case_t0[id] == reg_default(TIME_STEP) && case_q0[id] == reg_default(SPECKLE_SCALE)
+        && case_t1[id] == reg_default(TIME_STEP + BANK) && case_q1[id] == reg_default(SPECKLE_SCALE + BANK)
+        && case_cc[id] == reg_default(COHERENCE) && case_y0[id] == 0 && case_y1[id] == 255
+        && case_x0[id] == 0 && case_x1[id] == 511;
+  endfunction
+
+  // with one stage the block's output is the first stage's output of the case
+  function automatic void load_first_stage(input int id);
+    int size;
+    string file;
+    size = case_beams[id] * case_samples[id];
+    file = {"tests/cases/", case_name[id], ".out0.hex"};
+    for (int i = 0; i < size; i++)
+      out_pool[case_offset[id] + i] = 17'h10000;
+    $readmemh(file, out_pool, case_offset[id], case_offset[id] + size - 1);
+    if (out_pool[case_offset[id] + size - 1][16])
+      fail($sformatf("%s holds fewer than %0d samples", file, size));
+  endfunction
+
+  // stage 1's bank keeps a write only in a block of two stages
+  task automatic check_stage_count();
+    logic [31:0] answer;
+    reg_write(TIME_STEP + BANK, 32'h5a);
+    reg_read(TIME_STEP + BANK, answer);
+    if ((answer === 32'h5a ? 2 : 1) != STAGES)
+      fail($sformatf("TIME_STEP1 reads %h after a write of 5a, which does not fit the bench's STAGES = %0d", answer, STAGES));
+    reg_write(TIME_STEP + BANK, reg_default(TIME_STEP + BANK));
+  endtask
+
+  task automatic back_to_back(input int ids [$]);
+    int tags [$];
+    bit applied [$];
+    int beams;
+    int width;
+    int size;
+    int steady;
+    int limit;
+    int tag;
+    int first;
+    int expected;
+    int latency;
+    int low;
+    int high;
+    int period;
+    string frame;
+    beams = case_beams[ids[0]];
+    width = case_samples[ids[0]];
+    size = beams * width;
+    set_stalls(0, NONE, 0, 1);
+    set_stalls(1, NONE, 0, 1);
+    foreach (ids[k]) begin
+      if (case_beams[ids[k]] != beams || case_samples[ids[k]] != width)
+        fail("bench: the frames of one back-to-back group differ in geometry");
+      if (STAGES == 1)
+        load_first_stage(ids[k]);
+      tags.push_back(send_frame(ids[k], 0, -1, 1'b0));
+      expect_frame(ids[k], -1, tags[k]);
+      applied.push_back(k > 0 && !same_set(ids[k - 1], ids[k]));
+    end
+
+    // a new set lands while the frame before it streams in
+    for (int k = 1; k < ids.size(); k++) begin
+      if (applied[k]) begin
+        wait_accepted(tags[k - 1], 3);
+        configure(ids[k]);
+        commit();
+        if (accepted_count[tags[k]] > 0)
+          fail($sformatf("bench: the set of frame %0d of the group was delivered after the frame started", k + 1));
+      end
+    end
+    foreach (tags[k])
+      wait_frame(tags[k], frame_limit(ids[k]) * (k + 1));
+
+    // the first samples are those transferred without a gap from (0, 0), at most two; they wait out
+    // stage 0's two start cycles in the skid buffer
+    steady = STAGES * (3 * width + 39);
+    limit = STAGES * (3 * width + 48);
+    foreach (tags[k]) begin
+      tag = tags[k];
+      frame = $sformatf("back-to-back frame %0d (%s, %0d x %0d)", k + 1, case_name[ids[k]], beams, width);
+      if (accept_cycle[tag].size() != size || leave_cycle[tag].size() != size) begin
+        fail($sformatf("%s: %0d samples transferred in and %0d out, expected %0d", frame, accept_cycle[tag].size(),
+                       leave_cycle[tag].size(), size));
+        continue;
+      end
+      first = 1;
+      while (first < 2 && accept_cycle[tag][first] == accept_cycle[tag][0] + first)
+        first++;
+      low = leave_cycle[tag][0] - accept_cycle[tag][0];
+      high = low;
+      for (int p = 0; p < size; p++) begin
+        latency = leave_cycle[tag][p] - accept_cycle[tag][p];
+        expected = p < first ? steady + 2 : steady;
+        low = latency < low ? latency : low;
+        high = latency > high ? latency : high;
+        if (latency > expected)
+          fail($sformatf("%s beam %0d sample %0d: output %0d cycles after input, %0d late against %0d%s", frame, p / width,
+                         p % width, latency, latency - expected, expected,
+                         latency > limit ? $sformatf(", over the limit of %0d", limit) : ""));
+        else if (latency < expected)
+          fail($sformatf("%s beam %0d sample %0d: output %0d cycles after input, %0d early against %0d", frame, p / width,
+                         p % width, latency, expected - latency, expected));
+      end
+      if (k > 0) begin
+        period = beams * width + 3 * width + 38 + applied[k];
+        if (first_accept_cycle[tag] - first_accept_cycle[tags[k - 1]] != period)
+          fail($sformatf("%s starts %0d cycles after the frame before it at the input, expected %0d", frame,
+                         first_accept_cycle[tag] - first_accept_cycle[tags[k - 1]], period));
+      end
+      note($sformatf("%s: latency %0d to %0d cycles, %0d first samples", frame, low, high, first));
+    end
+  endtask
+
+  task automatic test_back_to_back();
+    int a;
+    int b;
+    int c;
+    int minimum;
+    int minimum2;
+    int first;
+    int second;
+    a = load_case("back_to_back_a");
+    b = load_case("back_to_back_b");
+    c = load_case("back_to_back_c");
+    minimum = load_case("geometry_min");
+    minimum2 = load_case("geometry_min2");
+    first = load_case("frame_a");
+    second = load_case("frame_b");
+    if (!reset_set(a) || !same_set(a, b) || !same_set(a, c))
+      fail("bench: the back_to_back cases do not all carry the reset set");
+    power_up(1'b0);
+    check_stage_count();
+
+    // the reset set with only the geometry written
+    reg_write(GEOMETRY, {6'd0, 10'(case_samples[a]), 7'd0, 9'(case_beams[a])});
+    commit();
+    back_to_back('{a, b, c});
+
+    // the smallest frame, and a new set before each frame after the first
+    start(minimum);
+    back_to_back('{minimum, minimum2, minimum});
+    start(first);
+    back_to_back('{first, second, first});
+    settle();
   endtask
 
   // stalls of both streams: random single cycles, alternating, long, and a sweep over every phase of a beam
@@ -1977,6 +2140,8 @@ module osrad_tb;
     void'(next_random(rng_in));
     void'(next_random(rng_out));
     void'(next_random(rng_ring));
+    if (STAGES != 2 && test_name != "back_to_back")
+      fail($sformatf("test %s runs with two stages only", test_name));
     cycle = 0;
     ring_cycle = 0;
     px_checks = 1'b0;
@@ -1992,7 +2157,6 @@ module osrad_tb;
     in_transfer = 1'b0;
     in_stop = 1'b0;
     in_next_tag = 0;
-    measure_tag = -1;
     total_accepted = 0;
     frames_done = 0;
     out_position = 0;
@@ -2037,6 +2201,7 @@ module osrad_tb;
     $display("bench: test %s, seed %0d, pixel clock %0.3f ns, ring clock %0.4f ns", test_name, seed, period_ns, ring_period_ns);
     case (test_name)
       "workload": test_workload();
+      "back_to_back": test_back_to_back();
       "stalls": test_stalls();
       "frames": test_frames();
       "commits": test_commits();

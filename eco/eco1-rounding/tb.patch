@@ -15,7 +15,7 @@
  Runs
  ----
  
-@@ -50,7 +58,9 @@
+@@ -58,7 +66,9 @@
     * - ``statistics``
       - A 16 x 512 frame whose rectangle ends eight beams before the last beam. The bench polls
         stage 1's sequence number, reads the sums, computes the next speckle scale
@@ -26,7 +26,7 @@
         shadow across a new arrival, two dropped sets while the ring is held in reset, an empty
         rectangle and a rectangle past the frame.
     * - ``registers``
-@@ -58,6 +68,11 @@
+@@ -66,6 +76,11 @@
         multiples of four, 300 pipelined requests for this node, other nodes and done requests,
         requests presented while ``ring_in_ready`` is low, and frames of 4 x 16, 256 x 16, 4 x 512
         and beam-edge images.
@@ -38,7 +38,7 @@
     * - ``unknown``
       - The four-state rule below. It is not one of the runs in ``design.json``.
  
-@@ -119,6 +134,33 @@
+@@ -127,6 +142,33 @@
     * - ``busy_from_ns``, ``busy_to_ns``
       - The first accepted sample and the end of the run, the window for the power figure.
  
@@ -72,13 +72,13 @@
  Four-state rule
  ---------------
  
-@@ -133,5 +175,11 @@
+@@ -153,5 +195,11 @@
  
  The bench holds ``scan_en`` and ``test_mode`` low and does not look at ``scan_out``, because the
- stitched netlist drives it from the scan chains. It runs only the default parameters
--(``STAGES`` = 2). It checks revision A. ``+revision=B`` sets the EDGE_REPLICATE bit with every
+ stitched netlist drives it from the scan chains. Every run but ``back_to_back`` needs the default
+-``STAGES`` = 2. It checks revision A. ``+revision=B`` sets the EDGE_REPLICATE bit with every
 -COMMIT and requires revision B cases, which the case list holds for a few images only.
-+(``STAGES`` = 2). It checks the revision whose expected data stand in its case folder.
++``STAGES`` = 2. It checks the revision whose expected data stand in its case folder.
 +``+revision=B`` sets the EDGE_REPLICATE bit with every COMMIT and requires revision B cases, which
 +the case list holds for a few images only.
 +
@@ -366,16 +366,16 @@
 +endmodule
 --- a/tb/osrad_tb.sv
 +++ b/tb/osrad_tb.sv
-@@ -4,7 +4,7 @@
+@@ -6,7 +6,7 @@
  
    localparam logic [7:0] NODE = 8'h10;
    localparam int POOL = 1 << 19;
 -  localparam int MAX_CASES = 64;
 +  localparam int MAX_CASES = 128;
    localparam int MAX_TAGS = 1024;
-   localparam int MAX_FRAME = 256 * 512;
  
-@@ -160,12 +160,13 @@
+   // register offsets
+@@ -169,12 +169,13 @@
    int case_count;
    int pool_used;
    string revision;
@@ -390,7 +390,7 @@
      int fd;
      string line;
      string name;
-@@ -174,12 +175,11 @@
+@@ -183,12 +184,11 @@
      int values [12];
      int count;
      int cut;
@@ -405,7 +405,7 @@
      while (!$feof(fd)) begin
        line = "";
        void'($fgets(line, fd));
-@@ -230,7 +230,7 @@
+@@ -239,7 +239,7 @@
          id = i;
      end
      if (id < 0) begin
@@ -414,7 +414,7 @@
        return 0;
      end
      if (case_loaded[id])
-@@ -249,7 +249,7 @@
+@@ -258,7 +258,7 @@
      end
      for (int i = 0; i < 4; i++)
        stats_pool[id * 4 + i] = {1'b1, 64'd0};
@@ -423,7 +423,16 @@
      $readmemh({base, ".in.hex"}, in_pool, pool_used, pool_used + size - 1);
      $readmemh({base, ".out1.hex"}, out_pool, pool_used, pool_used + size - 1);
      $readmemh({base, ".stats"}, stats_pool, id * 4, id * 4 + 3);
-@@ -1439,6 +1439,7 @@
+@@ -1225,7 +1225,7 @@
+     int size;
+     string file;
+     size = case_beams[id] * case_samples[id];
+-    file = {"tests/cases/", case_name[id], ".out0.hex"};
++    file = {case_folder, "/", case_name[id], ".out0.hex"};
+     for (int i = 0; i < size; i++)
+       out_pool[case_offset[id] + i] = 17'h10000;
+     $readmemh(file, out_pool, case_offset[id], case_offset[id] + size - 1);
+@@ -1602,6 +1602,7 @@
      int c;
      int d;
      int e;
@@ -431,7 +440,7 @@
      int empty;
      int outside;
      int tags [$];
-@@ -1454,10 +1455,21 @@
+@@ -1617,10 +1618,21 @@
      real commit_ns;
      a = load_case("stats_a");
      b = load_case("stats_b");
@@ -453,7 +462,7 @@
      power_up(1'b0);
      start(a);
      stats_base();
-@@ -1922,6 +1934,111 @@
+@@ -2085,6 +2097,111 @@
      settle();
    endtask
  
@@ -565,7 +574,7 @@
    // four-state rule: no control output is unknown once its domain's reset has acted
    task automatic test_unknown();
      int a;
-@@ -1967,6 +2084,8 @@
+@@ -2130,6 +2247,8 @@
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 10.0;
@@ -574,7 +583,7 @@
      if (!$value$plusargs("revision=%s", revision))
        revision = "A";
      rng_test = 32'h9e3779b9 ^ (seed * 32'h01000193);
-@@ -2012,6 +2131,7 @@
+@@ -2176,6 +2295,7 @@
      scrambling = 1'b0;
      current_set = -1;
      pool_used = 0;
@@ -582,7 +591,7 @@
      for (int side = 0; side < 2; side++) begin
        stall_beats[side] = 0;
        stall_toggle[side] = 1'b0;
-@@ -2033,7 +2153,9 @@
+@@ -2197,7 +2317,9 @@
      test_mode = 1'b0;
      scan_in = 16'd0;
      start_clocks();
@@ -593,7 +602,7 @@
      $display("bench: test %s, seed %0d, pixel clock %0.3f ns, ring clock %0.4f ns", test_name, seed, period_ns, ring_period_ns);
      case (test_name)
        "workload": test_workload();
-@@ -2043,6 +2165,7 @@
+@@ -2208,6 +2330,7 @@
        "statistics": test_statistics();
        "registers": test_registers();
        "resets": test_resets();

@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -73,6 +73,20 @@
+@@ -81,6 +81,20 @@
         checker that saturates at zero and full scale. Each output frame and both stages' sums must
         equal this revision's model, and the other revision's frame and sums must differ from them.
         The run prints each stage's mean and its shift against the other revision.
@@ -21,14 +21,14 @@
     * - ``unknown``
       - The four-state rule below. It is not one of the runs in ``design.json``.
  
-@@ -175,11 +189,105 @@
+@@ -195,11 +209,105 @@
  
  The bench holds ``scan_en`` and ``test_mode`` low and does not look at ``scan_out``, because the
- stitched netlist drives it from the scan chains. It runs only the default parameters
--(``STAGES`` = 2). It checks the revision whose expected data stand in its case folder.
+ stitched netlist drives it from the scan chains. Every run but ``back_to_back`` needs the default
+-``STAGES`` = 2. It checks the revision whose expected data stand in its case folder.
 -``+revision=B`` sets the EDGE_REPLICATE bit with every COMMIT and requires revision B cases, which
 -the case list holds for a few images only.
-+(``STAGES`` = 2). ``+revision=A`` or ``+revision=B`` (the default) names the revision of the RTL,
++``STAGES`` = 2. ``+revision=A`` or ``+revision=B`` (the default) names the revision of the RTL,
 +which decides only whether GEOMETRY stores EDGE_REPLICATE. A case marked B in a case list is
 +committed with the bit set, and its expected data must have been written for the revision of the
 +RTL, in which revision A mirrors it. Twin cases that differ only in the bit must give different
@@ -132,7 +132,7 @@
 +     - ``edges``, ``edge_commits``
 --- a/tb/osrad_tb.sv
 +++ b/tb/osrad_tb.sv
-@@ -235,8 +235,6 @@
+@@ -244,8 +244,6 @@
      end
      if (case_loaded[id])
        return id;
@@ -141,7 +141,7 @@
      size = case_beams[id] * case_samples[id];
      if (pool_used + size > POOL) begin
        fail($sformatf("case %s does not fit the expected-data pool", name));
-@@ -267,7 +265,7 @@
+@@ -276,7 +274,7 @@
    endfunction
  
    function automatic bit same_set(input int a, input int b);
@@ -150,7 +150,7 @@
          && case_t0[a] == case_t0[b] && case_q0[a] == case_q0[b]
          && case_t1[a] == case_t1[b] && case_q1[a] == case_q1[b]
          && case_cc[a] == case_cc[b] && case_y0[a] == case_y0[b] && case_y1[a] == case_y1[b]
-@@ -742,7 +740,7 @@
+@@ -756,7 +754,7 @@
  
    function automatic logic [31:0] reg_mask(input int offset);
      case (offset)
@@ -159,7 +159,7 @@
        RECT_BEAMS: return 32'h00ff_00ff;
        RECT_SAMPLES: return 32'h01ff_01ff;
        COHERENCE: return 32'h0000_00ff;
-@@ -815,11 +813,16 @@
+@@ -829,11 +827,16 @@
      repeat (count) @(negedge ring_clk);
    endtask
  
@@ -177,7 +177,7 @@
      ids.push_back(ring_post(1'b1, 1'b0, {NODE, 8'(RECT_BEAMS)}, {8'd0, 8'(case_y1[id]), 8'd0, 8'(case_y0[id])}));
      ids.push_back(ring_post(1'b1, 1'b0, {NODE, 8'(RECT_SAMPLES)}, {7'd0, 9'(case_x1[id]), 7'd0, 9'(case_x0[id])}));
      ids.push_back(ring_post(1'b1, 1'b0, {NODE, 8'(COHERENCE)}, 32'(case_cc[id])));
-@@ -832,7 +835,7 @@
+@@ -846,7 +849,7 @@
        if (!answered)
          fail("a configuration write was aborted");
      end
@@ -186,7 +186,7 @@
      reg_model[RECT_BEAMS / 4] = {8'd0, 8'(case_y1[id]), 8'd0, 8'(case_y0[id])};
      reg_model[RECT_SAMPLES / 4] = {7'd0, 9'(case_x1[id]), 7'd0, 9'(case_x0[id])};
      reg_model[COHERENCE / 4] = 32'(case_cc[id]);
-@@ -844,7 +847,7 @@
+@@ -858,7 +861,7 @@
    endtask
  
    function automatic logic [31:0] commit_word();
@@ -195,7 +195,7 @@
    endfunction
  
    task automatic wait_commit_idle();
-@@ -2039,6 +2042,205 @@
+@@ -2202,6 +2205,205 @@
      check_no_drops();
    endtask
  
@@ -401,7 +401,7 @@
    // four-state rule: no control output is unknown once its domain's reset has acted
    task automatic test_unknown();
      int a;
-@@ -2087,7 +2289,9 @@
+@@ -2250,7 +2452,9 @@
      if (!$value$plusargs("cases=%s", case_folder))
        case_folder = "tests/cases";
      if (!$value$plusargs("revision=%s", revision))
@@ -412,7 +412,7 @@
      rng_test = 32'h9e3779b9 ^ (seed * 32'h01000193);
      rng_in = 32'h85ebca6b ^ (seed * 32'h00010001);
      rng_out = 32'hc2b2ae35 ^ (seed * 32'h00100101);
-@@ -2156,7 +2360,8 @@
+@@ -2320,7 +2524,8 @@
      case_count = 0;
      read_case_list({case_folder, "/cases.txt"});
      read_case_list({case_folder, "/eco_cases.txt"});
@@ -421,8 +421,8 @@
 +             period_ns, ring_period_ns);
      case (test_name)
        "workload": test_workload();
-       "stalls": test_stalls();
-@@ -2166,6 +2371,8 @@
+       "back_to_back": test_back_to_back();
+@@ -2331,6 +2536,8 @@
        "registers": test_registers();
        "resets": test_resets();
        "rounding": test_rounding();
