@@ -1167,8 +1167,9 @@ module osrad_tb #(
       fail($sformatf("%0d frames are still expected at the end", out_queue.size()));
   endtask
 
-  // workload: two full frames back to back with the output always ready; the run ends once the second
-  // frame's first beams have left, so the block stays busy to the end
+  // workload: two full frames back to back with the output always ready; the power window closes once the
+  // second frame's first beams have left, while the block is still busy, and the run then waits for the
+  // rest of that frame so that the latency figure covers every sample of both
   localparam int WORKLOAD_BEAMS = 8;
 
   task automatic test_workload();
@@ -1178,6 +1179,7 @@ module osrad_tb #(
     int tag_b;
     int width;
     int waited;
+    real busy_to_ns;
     a = load_case("phantom_full_a");
     b = load_case("phantom_full_b");
     width = case_samples[a];
@@ -1187,9 +1189,11 @@ module osrad_tb #(
     tag_a = send_frame(a, 0, -1, 1'b0);
     tag_b = send_frame(b, 0, -1, 1'b0);
     measured[tag_a] = 1'b1;
+    measured[tag_b] = 1'b1;
     expect_frame(a, -1, tag_a);
     expect_frame(b, -1, tag_b);
     stats_expect_frame(a);
+    stats_expect_frame(b);
     fork
       stats_monitor(200);
     join_none
@@ -1201,11 +1205,13 @@ module osrad_tb #(
     end
     if (out_position < WORKLOAD_BEAMS * width)
       fail($sformatf("the second frame has only %0d samples out", out_position));
+    busy_to_ns = $realtime;
+    wait_frame(tag_b, frame_limit(b));
     $display("FIGURE trip_cycles %0d", first_out_cycle[tag_b] - first_out_cycle[tag_a]);
     $display("FIGURE latency_cycles %0d", latency_max - 6 * width);
     $display("FIGURE busy_from_ns %0d", int'(first_accept_ns[tag_a]));
-    $display("FIGURE busy_to_ns %0d", int'($realtime));
-    note($sformatf("input side: frame starts %0d cycles apart, largest latency %0d cycles",
+    $display("FIGURE busy_to_ns %0d", int'(busy_to_ns));
+    note($sformatf("input side: frame starts %0d cycles apart, largest latency over both frames %0d cycles",
                    first_accept_cycle[tag_b] - first_accept_cycle[tag_a], latency_max));
     stats_finish();
     check_no_drops();

@@ -15,7 +15,7 @@
  Runs
  ----
  
-@@ -58,7 +66,9 @@
+@@ -59,7 +67,9 @@
     * - ``statistics``
       - A 16 x 512 frame whose rectangle ends eight beams before the last beam. The bench polls
         stage 1's sequence number, reads the sums, computes the next speckle scale
@@ -26,7 +26,7 @@
         shadow across a new arrival, two dropped sets while the ring is held in reset, an empty
         rectangle and a rectangle past the frame.
     * - ``registers``
-@@ -66,6 +76,11 @@
+@@ -67,6 +77,11 @@
         multiples of four, 300 pipelined requests for this node, other nodes and done requests,
         requests presented while ``ring_in_ready`` is low, and frames of 4 x 16, 256 x 16, 4 x 512
         and beam-edge images.
@@ -38,9 +38,9 @@
     * - ``unknown``
       - The four-state rule below. It is not one of the runs in ``design.json``.
  
-@@ -127,6 +142,33 @@
-    * - ``busy_from_ns``, ``busy_to_ns``
-      - The first accepted sample and the end of the run, the window for the power figure.
+@@ -128,6 +143,33 @@
+      - The first accepted sample and the moment the second frame's first eight beams have left,
+        the window for the power figure.
  
 +Rounding of the update
 +----------------------
@@ -72,7 +72,7 @@
  Four-state rule
  ---------------
  
-@@ -153,5 +195,11 @@
+@@ -154,5 +196,11 @@
  
  The bench holds ``scan_en`` and ``test_mode`` low and does not look at ``scan_out``, because the
  stitched netlist drives it from the scan chains. Every run but ``back_to_back`` needs the default
@@ -423,7 +423,7 @@
      $readmemh({base, ".in.hex"}, in_pool, pool_used, pool_used + size - 1);
      $readmemh({base, ".out1.hex"}, out_pool, pool_used, pool_used + size - 1);
      $readmemh({base, ".stats"}, stats_pool, id * 4, id * 4 + 3);
-@@ -1225,7 +1225,7 @@
+@@ -1231,7 +1231,7 @@
      int size;
      string file;
      size = case_beams[id] * case_samples[id];
@@ -432,7 +432,7 @@
      for (int i = 0; i < size; i++)
        out_pool[case_offset[id] + i] = 17'h10000;
      $readmemh(file, out_pool, case_offset[id], case_offset[id] + size - 1);
-@@ -1602,6 +1602,7 @@
+@@ -1608,6 +1608,7 @@
      int c;
      int d;
      int e;
@@ -440,7 +440,7 @@
      int empty;
      int outside;
      int tags [$];
-@@ -1617,10 +1618,21 @@
+@@ -1623,10 +1624,21 @@
      real commit_ns;
      a = load_case("stats_a");
      b = load_case("stats_b");
@@ -462,7 +462,7 @@
      power_up(1'b0);
      start(a);
      stats_base();
-@@ -2085,6 +2097,111 @@
+@@ -2091,6 +2103,111 @@
      settle();
    endtask
  
@@ -574,7 +574,7 @@
    // four-state rule: no control output is unknown once its domain's reset has acted
    task automatic test_unknown();
      int a;
-@@ -2130,6 +2247,8 @@
+@@ -2136,6 +2253,8 @@
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 10.0;
@@ -583,7 +583,7 @@
      if (!$value$plusargs("revision=%s", revision))
        revision = "A";
      rng_test = 32'h9e3779b9 ^ (seed * 32'h01000193);
-@@ -2176,6 +2295,7 @@
+@@ -2182,6 +2301,7 @@
      scrambling = 1'b0;
      current_set = -1;
      pool_used = 0;
@@ -591,7 +591,7 @@
      for (int side = 0; side < 2; side++) begin
        stall_beats[side] = 0;
        stall_toggle[side] = 1'b0;
-@@ -2197,7 +2317,9 @@
+@@ -2203,7 +2323,9 @@
      test_mode = 1'b0;
      scan_in = 16'd0;
      start_clocks();
@@ -602,7 +602,7 @@
      $display("bench: test %s, seed %0d, pixel clock %0.3f ns, ring clock %0.4f ns", test_name, seed, period_ns, ring_period_ns);
      case (test_name)
        "workload": test_workload();
-@@ -2208,6 +2330,7 @@
+@@ -2214,6 +2336,7 @@
        "statistics": test_statistics();
        "registers": test_registers();
        "resets": test_resets();

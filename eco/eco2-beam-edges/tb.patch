@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -81,6 +81,20 @@
+@@ -82,6 +82,20 @@
         checker that saturates at zero and full scale. Each output frame and both stages' sums must
         equal this revision's model, and the other revision's frame and sums must differ from them.
         The run prints each stage's mean and its shift against the other revision.
@@ -21,7 +21,7 @@
     * - ``unknown``
       - The four-state rule below. It is not one of the runs in ``design.json``.
  
-@@ -195,11 +209,105 @@
+@@ -196,11 +210,105 @@
  
  The bench holds ``scan_en`` and ``test_mode`` low and does not look at ``scan_out``, because the
  stitched netlist drives it from the scan chains. Every run but ``back_to_back`` needs the default
@@ -195,7 +195,7 @@
    endfunction
  
    task automatic wait_commit_idle();
-@@ -2202,6 +2205,205 @@
+@@ -2208,6 +2211,205 @@
      check_no_drops();
    endtask
  
@@ -401,7 +401,7 @@
    // four-state rule: no control output is unknown once its domain's reset has acted
    task automatic test_unknown();
      int a;
-@@ -2250,7 +2452,9 @@
+@@ -2256,7 +2458,9 @@
      if (!$value$plusargs("cases=%s", case_folder))
        case_folder = "tests/cases";
      if (!$value$plusargs("revision=%s", revision))
@@ -412,7 +412,7 @@
      rng_test = 32'h9e3779b9 ^ (seed * 32'h01000193);
      rng_in = 32'h85ebca6b ^ (seed * 32'h00010001);
      rng_out = 32'hc2b2ae35 ^ (seed * 32'h00100101);
-@@ -2320,7 +2524,8 @@
+@@ -2326,7 +2530,8 @@
      case_count = 0;
      read_case_list({case_folder, "/cases.txt"});
      read_case_list({case_folder, "/eco_cases.txt"});
@@ -422,7 +422,7 @@
      case (test_name)
        "workload": test_workload();
        "back_to_back": test_back_to_back();
-@@ -2331,6 +2536,8 @@
+@@ -2337,6 +2542,8 @@
        "registers": test_registers();
        "resets": test_resets();
        "rounding": test_rounding();
