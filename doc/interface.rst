@@ -253,7 +253,7 @@ two samples have been taken, and adds one cycle to their latency.
      - 6·W + 78 cycles
      - 3·W + 39 cycles
      - three beams and 48 cycles per stage
-   * - the same, first samples of a frame
+   * - the same, the first two samples of a frame
      - 6·W + 80 cycles
      - 3·W + 41 cycles
      - three beams and 48 cycles per stage

@@ -470,7 +470,7 @@ and takes three more cycles through the output buffer and the east port register
 transfer. In the cascade, stage 0 hands a sample to the FIFO 3·W + 37 cycles after its input
 transfer, the FIFO holds two samples in steady flow (those that arrive during stage 1's start
 cycles), and stage 1 adds 3·W + 39, so output sample (y, x) leaves 6·W + 78 cycles after input
-sample (y, x) was transferred. The first samples of a frame wait two cycles longer in the skid
+sample (y, x) was transferred. The first two samples of a frame wait two cycles longer in the skid
 buffer, over stage 0's start cycles.
 
 .. list-table::
@@ -485,9 +485,9 @@ buffer, over stage 0's start cycles.
      - 133,000 cycles
      - 132,646 cycles
    * - latency beyond six beams
-     - 78 cycles, 80 for the first samples of a frame
+     - 78 cycles, 80 for the first two samples of a frame
      - 96 cycles (three beams and 48 cycles per stage)
-     - 80 cycles (largest over a frame)
+     - 80 cycles (largest over every sample of both frames)
 
 Eight iterations (four trips) take 5.31 ms at 100 MHz with two stages, and 10.61 ms with one.
 
