@@ -50,10 +50,12 @@ report_worst_slack -min
 repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
 check_placement
 
-# repair on the global routes, with some setup slack and slew kept for the extraction and the diodes;
-# with 0.05 ns of setup in hand the rounds after routing left a port path 0.03 ns short under the
-# crosstalk bound (run W7)
-set setup_margin 0.1
+# repair on the global routes, with setup slack kept for the coupling that the crosstalk bound adds
+# on the extracted wires, and slew kept for the diodes. With 0.1 ns in hand the first extraction read
+# -0.607 ns under the bound, and eight rounds after routing, each rerouting about 2,000 nets, left it
+# between -0.08 and -0.83 ns (run X6); with 0.5 ns it read -0.186 ns and two rounds closed it (run X7).
+# The rounds keep 0.1 ns: with 0.05 ns they left a port path 0.03 ns short under the bound (run W7).
+set setup_margin 0.5
 set hold_margin 0.1
 set electrical_margin 20
 estimate_parasitics -global_routing
@@ -138,6 +140,7 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
   puts "route: round $round"
+  set setup_margin 0.1
   global_route -start_incremental
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   repair_timing -setup -setup_margin $setup_margin
@@ -149,6 +152,9 @@ for {set round 1} {$round <= 8} {incr round} {
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
   reroute_detours
   save_and_extract
+}
+if {$round > 8} {
+  puts [format "route: after the last round, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 report_clock_skew
 report_wire_length -summary
