@@ -69,6 +69,7 @@
       "+test=resets +seed=1 +cases=build/eco1/tests/cases",
       "+test=resets +seed=2 +cases=build/eco1/tests/cases",
       "+test=frames +cases=build/eco1/tests/cases",
+      "+test=back_to_back +cases=build/eco1/tests/cases",
       "+test=commits +cases=build/eco1/tests/cases",
       "+test=statistics +cases=build/eco1/tests/cases",
       "+test=registers +cases=build/eco1/tests/cases",
