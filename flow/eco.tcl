@@ -1204,8 +1204,10 @@ proc coupling {reading} {
 
 set pnr_dir $::env(PNR_DIR)
 file mkdir $pnr_dir
-# before routing, placement estimates carry no coupling: the first repair keeps a margin for it
-set setup_margin 0.3
+# before routing, placement estimates carry no coupling: the first repair keeps a margin for it. With
+# 0.3 ns the rounding change on run W21's revision A first read -0.234 ns under the crosstalk bound and
+# its rounds ended at -0.042 ns; with 0.5 ns it read -0.048 ns and one round closed it (run E1)
+set setup_margin 0.5
 set hold_margin 0.1
 set electrical_margin 0
 estimate_parasitics -placement
