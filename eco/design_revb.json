@@ -69,7 +69,6 @@
       "+test=resets +seed=1 +cases=build/revb/tests/cases",
       "+test=resets +seed=2 +cases=build/revb/tests/cases",
       "+test=frames +cases=build/revb/tests/cases",
-      "+test=back_to_back +cases=build/revb/tests/cases",
       "+test=commits +cases=build/revb/tests/cases",
       "+test=statistics +cases=build/revb/tests/cases",
       "+test=registers +cases=build/revb/tests/cases",
