@@ -83,7 +83,7 @@ $(2)-glitch-bound:
 # the channel bound on the change's routed layout (the design review's case F10): its cuts against the
 # nets that cross them once the change's cells stand
 $$($(1)_DIR)/pnr/channels.rpt: $$($(1)_DIR)/pnr/8_route.odb scripts/channel_bound.tcl $$(FLOW_SETTINGS)
-	$$($(1)_ENV) CHANNEL_DB=$$< CHANNEL_REPORT=$$@ \
+	$$($(1)_ENV) CHANNEL_DB=$$< CHANNEL_REPORT=$$@ CHANNEL_LAYOUT=osrad_$(2) \
 	  $$(PNR_RUN) -log $$($(1)_DIR)/pnr/channels.log scripts/channel_bound.tcl || (rm -f $$@; exit 1)
 
 $(2)-channels: $$($(1)_DIR)/pnr/channels.rpt

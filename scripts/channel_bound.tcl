@@ -250,7 +250,10 @@ set report [open $::env(CHANNEL_REPORT) w]
 set header [format "%-9s %-34s %8s %8s %6s %6s %6s %6s %6s %6s" channel between x_um width_um g c free_pct edges bound inside]
 puts $report $header
 puts $header
-# open items, rows 'channels NAME reason' of the pending list, NAME with an underscore for the space
+# open items, rows 'channels NAME reason' of the pending list, NAME with an underscore for the space and,
+# on a change's routed layout, the layout's name ahead of it (osrad_revb.north_row), so that a row for a
+# change leaves revision A's reports alone
+set layout_prefix [expr {[info exists ::env(CHANNEL_LAYOUT)] ? "$::env(CHANNEL_LAYOUT)." : ""}]
 set pending [dict create]
 if {[file exists signoff/pending]} {
   set pending_channel [open signoff/pending]
@@ -287,7 +290,7 @@ foreach channel $channels g $crossing c $capacities edges $edge_counts nets $ins
     lappend layers "$layer_name $tracks"
   }
   puts $report "          tracks by layer: [join $layers {, }]"
-  set item [string map {{ } _} $name]
+  set item $layout_prefix[string map {{ } _} $name]
   if {$g > $c && [dict exists $pending $item]} {
     lappend open $name
     puts "OPEN $item: $g nets against $c tracks \[pending: [dict get $pending $item]\]"
