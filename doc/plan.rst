@@ -1416,11 +1416,15 @@ clock, which the timer does not see as shared with the capture register's, so a 
 credit. Timing windows and couplings below the extractor's threshold are not checked, and glitch
 noise has a check of its own.
 
-The route stage repairs under the same bound at both corners, with 0.1 ns of setup kept in hand
-(with 0.05 ns revision A missed the bound by 0.03 ns on one port path, run W7). With the clock
-network of the clock network section revision A holds it with +0.017 ns of setup and +0.019 ns of
-hold, the rounding change with +0.009 and +0.019 ns and revision B with +0.000 and +0.012 ns (run
-W20), where the changes had missed setup by 0.097 and 0.121 ns on R11's network. Its timing follows
+The route stage's first repair, on the global routes, keeps 0.5 ns of setup for the coupling that
+the bound adds once the wires are extracted, and the change stage's first repair, on placement
+estimates, keeps 0.5 ns as well. With 0.1 and 0.3 ns the first extractions of the layouts of the
+input change read -0.607 and -0.234 ns under the bound, and rounds after routing, each of whose
+reroutes moved its neighbours' coupling by about 0.1 ns, did not close them (runs X6, W21 and E1).
+The route stage's rounds after routing repair under the bound at both corners with 0.1 ns of setup
+kept in hand (with 0.05 ns revision A missed the bound by 0.03 ns on one port path, run W7).
+Revision A holds the bound with +0.102 ns of setup and +0.135 ns of hold, the rounding change with
++0.017 and +0.071 ns, and revision B with +0.001 and +0.013 ns (run R13). Its timing follows
 sign-off's:
 the func mode stays under its case analysis (only the shift mode frees ``scan_en`` and
 ``test_mode`` for repair), and the constraints are read again after each extraction, so that the

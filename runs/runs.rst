@@ -463,3 +463,35 @@ were not read again: their logs were not kept.
      - 0
      - 778,619 (A, sign-off)
      - :doc:`r12-release`
+   * - X6
+     - 68c29dd in a scratch worktree (release 1.3's flow on the input change)
+     - final layouts of revision A and both changes
+     - under the split bound -0.827 (A), -0.273 (rounding), -0.157 (B); +0.238 as extracted (A)
+     - -10.461 under the bound (A)
+     - +0.159 (A); +0.049 under the bound
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`x6-x7-route-margin`
+   * - X7, W21, E1
+     - probes of the first repairs' margin (8b2f94c's route stage; E1 is 489f287's change stage)
+     - X7 the route stage; W21 revision A and the rounding change; E1 the rounding change
+     - under the split bound +0.102 (W21 A), -0.042 (W21 rounding), +0.017 (E1 rounding)
+     - 0 under the bound (W21 A, E1)
+     - under the bound +0.135 (W21 A), +0.071 (E1)
+     - 0
+     - 0 router violations
+     - not read
+     - :doc:`x6-x7-route-margin`
+   * - R13
+     - e03897b (clean clone); revision B's sign-off again at 35761db
+     - make signoff: SIGNOFF PASS on revision A (29) and the rounding change (30); revision B SIGNOFF
+       FAIL (29 passed, clock slew 268 ps on one leaf); own checks passed but both changes' channel
+       bound (north row 4.98% and 4.5% free), listed open at 35761db; release bars not run
+     - +0.622 (A), +0.548 (rounding and B); under the split bound +0.102 (A), +0.016 (rounding), +0.048 (B)
+     - 0 as extracted and under the bound
+     - +0.159 (A, rounding and B); under the bound +0.135, +0.135 and +0.013
+     - 0 (whole global route)
+     - 0
+     - 783,222 (A, sign-off)
+     - :doc:`r13-release`
