@@ -176,6 +176,11 @@ Channel bound of revision B's routed layout at commit 35761db (``build/revb/pnr/
 Revision B's bench on its patched copy (``make revb-bench``, every run of ``design.json``,
 ``back_to_back`` among them) passed in the project's main checkout on the same RTL.
 
+.. image:: r13-clock-network.png
+   :width: 600
+
+The picture is R13's revision A: clock cells in yellow and the trunks of the clock rule in cyan.
+
 What was not run
 ----------------
 
