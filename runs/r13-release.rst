@@ -40,8 +40,13 @@ the delivered set) took clock leaf ``clknet_leaf_62_clk``, the leaf of a registe
 clkbuf_16 stands at (2030, 987) um, 850 um from stage 0's new register at (1184, 955). The leaf's
 net grew to 1,105 um and 11 sinks, and its clock skew reads 0.334 ns against revision A's 0.234 ns.
 In release 1.3 the same rule gave revision B 108 ps. The two slew items are listed in the pending
-list after the run; a rule that admits only leaves whose driver stands within 250 um of the new
-register was written afterwards and is on trial, outside this release.
+list after the run. Run W22 then rebuilt revision B on R13's rounding change with a change stage
+that admits only leaves whose driver stands within 250 um of the new register, else the leaf with
+the nearest driver (not committed). No leaf of the pixel-clock registers had its driver within
+reach: stage 0's register and the delivered set took ``clknet_leaf_66_clk``, a clkbuf_8 380 um
+away (607 um of net), stage 1's kept ``clknet_leaf_62_clk`` (720 um), and sign-off's clock check
+read 228 ps on 15 pins, still over 150 ps. The rounding change rebuilt with that stage equalled
+R13's byte for byte.
 
 Every own check passed but two, with the pending list of e03897b: the channel bound on the
 rounding change's routed layout (north row 34 of 683 tracks free, 4.98%) and on revision B's (31
