@@ -45,8 +45,8 @@ that admits only leaves whose driver stands within 250 um of the new register, e
 the nearest driver (not committed). No leaf of the pixel-clock registers had its driver within
 reach: stage 0's register and the delivered set took ``clknet_leaf_66_clk``, a clkbuf_8 380 um
 away (607 um of net), stage 1's kept ``clknet_leaf_62_clk`` (720 um), and sign-off's clock check
-read 228 ps on 15 pins, still over 150 ps. The rounding change rebuilt with that stage equalled
-R13's byte for byte.
+read 228 ps on 15 pins, still over 150 ps. The rounding change, rebuilt with the rule before its
+fallback to the nearest driver was added, equalled R13's byte for byte.
 
 Every own check passed but two, with the pending list of e03897b: the channel bound on the
 rounding change's routed layout (north row 34 of 683 tracks free, 4.98%) and on revision B's (31
