@@ -561,7 +561,10 @@ foreach rewire $rewires {
   attach $inst $pin [signal [lrange $rewire 2 end] [centre $inst]]
 }
 
-# clock leaf of a new register: the net of the nearest register on the same gate or clock port
+# registers behind a gate or clock port, through every buffer and inverter of its tree; the low-power
+# inverter counts too: with clkinvlp left out, the walk stopped at the one in the pixel clock's tree and
+# saw 183 of its registers, and revision B's bit-109 registers took a leaf whose driver stood 850 um
+# away, whose net of 1,105 um broke the clock slew limit (run R13)
 proc clock_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -573,8 +576,8 @@ proc clock_sinks {net} {
       }
       if {[$inst findITerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend sinks $inst
-      } elseif {[of_master $inst *__clkbuf_*] || [of_master $inst *__clkinv_*] || [of_master $inst *__inv_*] \
-                  || [of_master $inst *__buf_*] || [of_master $inst *__bufinv_*]} {
+      } elseif {[of_master $inst *__clkbuf_*] || [of_master $inst *__clkinv_*] || [of_master $inst *__clkinvlp_*] \
+                  || [of_master $inst *__inv_*] || [of_master $inst *__buf_*] || [of_master $inst *__bufinv_*]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
             lappend nets [$output getNet]
@@ -650,8 +653,16 @@ foreach clock $clocks {
       set deepest [dict get $feeding [$sink getName]]
     }
   }
-  attach $inst CLK [[$leaf findITerm CLK] getNet]
-  puts "eco: $name takes the clock leaf of [$leaf getName]"
+  set leaf_net [[$leaf findITerm CLK] getNet]
+  attach $inst CLK $leaf_net
+  set leaf_driver {}
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [format " (driver %s %.0f um away)" [[$iterm getInst] getName] \
+        [expr {[distance [centre [$iterm getInst]] [centre $inst]] / double($dbu)}]]
+    }
+  }
+  puts "eco: $name takes the clock leaf of [$leaf getName] of [llength $sinks] registers$leaf_driver"
   dict set neighbours $name $sinks
 }
 
