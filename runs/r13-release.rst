@@ -46,7 +46,10 @@ the nearest driver (not committed). No leaf of the pixel-clock registers had its
 reach: stage 0's register and the delivered set took ``clknet_leaf_66_clk``, a clkbuf_8 380 um
 away (607 um of net), stage 1's kept ``clknet_leaf_62_clk`` (720 um), and sign-off's clock check
 read 228 ps on 15 pins, still over 150 ps. The rounding change, rebuilt with the rule before its
-fallback to the nearest driver was added, equalled R13's byte for byte.
+fallback to the nearest driver was added, equalled R13's byte for byte. Run W23 later found why no
+leaf was near (``runs/r14-release.rst``): the change stage's walk of the clock tree stopped at a
+low-power inverter and saw 183 of the pixel clock's registers, so W22's rule looked at too few
+leaves; the tree has a leaf driver within 25 um of each of those registers.
 
 Every own check passed but two, with the pending list of e03897b: the channel bound on the
 rounding change's routed layout (north row 34 of 683 tracks free, 4.98%) and on revision B's (31

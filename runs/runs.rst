@@ -495,3 +495,26 @@ were not read again: their logs were not kept.
      - 0
      - 783,222 (A, sign-off)
      - :doc:`r13-release`
+   * - W23
+     - d9a575d (change stage with the mended clock walk), on R13's revision A
+     - both changes rebuilt; the rounding change equals R13's; revision B's sign-off passes every item
+       but its two stale clock slew rows (worst clock slew 128.1 ps)
+     - +0.548 (B); under the split bound +0.067 (B)
+     - 0 as extracted and under the bound
+     - +0.159 (B); under the bound +0.134
+     - not read
+     - 0
+     - 786,257 (B, sign-off)
+     - :doc:`r14-release`
+   * - R14
+     - 021fa4b (clean clone)
+     - make signoff: SIGNOFF PASS on revision A (29), the rounding change (30) and revision B (30);
+       every own check passed, both changes' channel bound reported open by its pending rows;
+       release bars passed on all three (30, 31 and 31)
+     - +0.622 (A), +0.548 (rounding and B); under the split bound +0.102 (A), +0.016 (rounding), +0.067 (B)
+     - 0 as extracted and under the bound
+     - +0.159 (A, rounding and B); under the bound +0.135, +0.135 and +0.134
+     - 0 (whole global route)
+     - 0
+     - 783,222 (A, sign-off)
+     - :doc:`r14-release`

@@ -38,17 +38,17 @@ osrad_revb,bench_busy_from_ns,1340
 osrad_revb,bench_busy_to_ns,1.40027e+06
 osrad_revb,bench_latency_cycles,80
 osrad_revb,bench_trip_cycles,132646
-osrad_revb,cell_area_um2,786264
+osrad_revb,cell_area_um2,786257
 osrad_revb,core_area_um2,4.79832e+06
 osrad_revb,die_area_um2,4.89339e+06
-osrad_revb,eco_cells_added_or_moved,215
+osrad_revb,eco_cells_added_or_moved,216
 osrad_revb,excepted_endpoints,1152
 osrad_revb,exceptions,10
-osrad_revb,hold_slack_ns,0.159022
+osrad_revb,hold_slack_ns,0.159302
 osrad_revb,max_delays_ns,15
 osrad_revb,period_ns,10
-osrad_revb,power_mw,285.288
-osrad_revb,setup_slack_ns,0.547717
+osrad_revb,power_mw,285.24
+osrad_revb,setup_slack_ns,0.547738
 osrad_revb,synth_cells,68930
 osrad_revb,timed_endpoints,49043
-osrad_revb,wire_length_um,2.95101e+06
+osrad_revb,wire_length_um,2.94871e+06
