@@ -217,9 +217,11 @@ An idle stage 0 drops every transferred sample until one with ``s_axis_tuser`` h
 becomes sample (0, 0) of a frame. The frame then takes exactly H·W samples, counted with the
 geometry of the applied set. ``s_axis_tlast`` is not used, and ``s_axis_tuser`` high inside a
 frame is ignored, because the counters and not the sideband decide the position. From the
-transfer of a frame's last sample, ``s_axis_tready`` stays low while stage 0 flushes and drains.
-The next sample can be transferred at the edge that ends the drain, or at the edge after it when
-a set is pending, so that it reaches stage 0 as soon as stage 0 can start a frame. The next frame
+transfer of a frame's last sample, ``s_axis_tready`` stays low while stage 0 flushes and drains,
+up to its second-to-last drain step (its last when a set is pending). With the output ready the
+next sample is therefore transferred at the edge that ends the drain, or at the edge after it when
+a set is pending, so that it reaches stage 0 as soon as stage 0 can start a frame. While an output
+stall holds those steps, up to two samples can be taken before the drain ends. The next frame
 again begins only with ``s_axis_tuser``. Frame starts are therefore at least H·W + 3·W + 38
 cycles apart, one cycle more when a new set is applied between the frames (132,646 cycles for
 256 x 512).
@@ -239,8 +241,9 @@ pixel reset until the first sample. ``m_axis_tdata`` is not reset and has meanin
 
 With the input without gaps and ``m_axis_tready`` always high, output sample (y, x) leaves a fixed
 time after input sample (y, x) was transferred, in every frame, also when frames follow back to
-back. A set delivered in the last cycle of stage 0's drain is applied after the next frame's first
-two samples have been taken, and adds one cycle to their latency.
+back. When frames follow back to back, a set delivered in the last cycle of stage 0's drain, or in
+the cycle in which stage 0 applies a pending set after it, adds one cycle to the latency of the
+next frame's first two samples.
 
 .. list-table::
    :header-rows: 1

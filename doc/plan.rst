@@ -471,7 +471,9 @@ transfer. In the cascade, stage 0 hands a sample to the FIFO 3·W + 37 cycles af
 transfer, the FIFO holds two samples in steady flow (those that arrive during stage 1's start
 cycles), and stage 1 adds 3·W + 39, so output sample (y, x) leaves 6·W + 78 cycles after input
 sample (y, x) was transferred. The first two samples of a frame wait two cycles longer in the skid
-buffer, over stage 0's start cycles.
+buffer, over stage 0's start cycles, and one more when frames follow back to back and a set is
+delivered in the last cycle of stage 0's drain or in the cycle in which stage 0 applies a pending
+set after it (interface specification, Output stream).
 
 .. list-table::
    :header-rows: 1
