@@ -189,6 +189,27 @@ Revision B's bench on its patched copy (``make revb-bench``, every run of ``desi
 
 The picture is R13's revision A: clock cells in yellow and the trunks of the clock rule in cyan.
 
+What release 1.4 changed
+------------------------
+
+Release 1.4 mended the input's flow control at a frame's end (commit 68c29dd). Frames sent back to
+back with the input always valid had left the next frame's first two samples in the skid buffer
+through the flush and the drain, so they left 9·W + 116 cycles after their transfer at two stages
+(4,724 for W = 512, a workload probe of two 256 x 512 frames) against the limit of 6·W + 96; the
+bench's workload figure, taken over the first frame only, read 80 cycles, and 1,652 over both
+frames when read again on R12's RTL. Stage 0's control tells the input how many samples the frame
+still needs, and the input holds ``s_axis_tready`` low from the frame's last sample until stage 0
+can start the next frame; the frame period is unchanged. The bench run ``back_to_back`` and the
+rule ``make bench-one-stage`` check the latency of every sample of three frames back to back at two
+stages and at one, and the workload's latency figure is the largest over both frames. Revision A
+was laid out anew from synthesis and both changes were made again on it. The route stage's first
+repair keeps 0.5 ns of setup on the global routes for the crosstalk bound, and the change stage
+0.5 ns on placement estimates: with release 1.3's 0.1 and 0.3 ns the new layouts never closed the
+bound in their rounds after routing (runs X6, W21 and E1, ``runs/x6-x7-route-margin.rst``). The
+changes' frozen exceptions name the cells that each change removes and its new registers, in
+place of whole units. No script or patch of release 1.3 had been written for its layouts alone, so
+none was left unused.
+
 What was not run
 ----------------
 
